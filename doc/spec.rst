@@ -1,0 +1,711 @@
+=================================
+vsdb vector store drain buffer
+=================================
+
+Design
+======
+
+The vector store drain buffer (vsdb) takes the committed vector stores of one
+out-of-order RISC-V vector core from the ROB, in program order. For each store
+it reads the data registers from the vector register file (VRF), corrects them
+with a SEC-DED code, turns element width, vl and mask into byte enables,
+rotates the bytes onto 64-byte lines and combines the lines in a window of open
+lines. Closed lines are sent to the L1D one per cycle, with byte enables and
+byte parity. The registers of a store are returned to the rename freelist once
+its last line has been written into the line store.
+
+The block also carries the load unit's 600-bit return bus from its south edge
+to its north edge through two flop stages, a set of AXI4-Lite registers, a
+March C- BIST over its 13 SRAM macros and an IEEE 1149.1 TAP. It is one flat
+block in ASAP7 at 1.0 GHz with about 48,000 placed cells. One instance sits
+beside each vector core.
+
+The ports, registers and the outcome of every collision at the ports are
+specified in the vsdb interface document. This document gives the pipeline,
+the ordering rules, the physical plan and the budgets.
+
+============================  ==========================================================
+item                          name or value
+============================  ==========================================================
+top module                    vsdb
+clocks                        core_clk (port, 1.0 ns), axi_clk (generated at the output
+                              of the AXI clock gate, 2.0 ns), jtag_tck (port, 20 ns)
+modes                         func, shift, bist
+corners                       SS at 0.63 V and 100 C (setup and hold), TT (power and
+                              IR), FF (hold)
+sizing parameter              WINDOW_LINES, 4 to 16, planned 8
+============================  ==========================================================
+
+WINDOW_LINES sets the number of open-line window entries. It changes the merge
+rate and not the throughput, and its value is chosen after the first synthesis.
+
+
+Pipeline
+========
+
+Stages
+------
+
+The cycles of one store on an otherwise idle block, counted from the commit
+handshake in cycle 0, are:
+
+======  ======  ====================================================================
+cycle   stage   work
+======  ======  ====================================================================
+0       commit  handshake on the commit port
+1       CI      input register, payload written to the queue macros or bypassing an
+                empty queue
+2       VQ      VRF request from flops, the mask register first for a masked store
+3, 4    VRF     two-cycle read outside the block, data captured at the end of cycle 4
+5       EC      SEC-DED syndrome and correction on eight 72-bit lanes
+6       AL      byte enables from mask, vl and element width, rotation to the line
+                offset, byte parity
+7       CB      residual combine, window compare and byte-valid update, allocate or
+                merge, close
+8       LW      line macros written from flops
+9       DR      drain read of the closed line
+10, 11  DO      read data to the output register, drn_valid in cycle 11
+======  ======  ====================================================================
+
+Nothing after the VRF request can stall. The VRF has a fixed latency and no
+backpressure, so every decision that could hold a beat back is taken at the
+sequencer before the request.
+
+Beats
+-----
+
+From VQ on, the sequencer issues one beat a cycle. A store with element size
+``esize`` (1, 2, 4 or 8 bytes) and vl elements has
+``n = ceil(vl * esize / 64)`` active registers, and registers past ``n`` are
+not read. The beats are:
+
+* MASK: the VRF read of the mask register of a masked store. It may also carry
+  the FLUSH of the store before it.
+* DATA(i): the VRF read of data register ``i`` (0 to ``n`` - 1). It writes line
+  ``i`` of the store.
+* FLUSH: no VRF read. It writes line ``n`` from the residual and exists only for
+  unaligned stores. It rides on the next store's MASK beat when the next store
+  is masked, otherwise it takes a cycle of its own.
+* FENCE: no read and no line. It reaches CB like any beat.
+* bubble.
+
+With ``o = cmt_addr[5:0]``, register ``i`` is rotated so that its byte ``j``
+lands at line position ``(o + j) mod 64``. Line ``i`` of the store (line
+address ``base + i``, with ``base = cmt_addr[55:6]`` and the page switched at a
+4 KiB boundary) holds rotated register ``i`` at positions ``o`` and above and
+the residual, rotated register ``i - 1``, below ``o``. Line 0 has no residual
+and the flush line holds only the residual. An aligned store therefore writes
+``n`` lines and an unaligned one ``n + 1``, and each line of a store is written
+exactly once. A line write whose byte enables are all zero opens nothing and
+writes nothing.
+
+The store-level rules (element layout, page crossing, masks, SEC-DED and
+poisoning) are given in the vsdb interface document, sections Commit port and
+VRF read port.
+
+Issue rules
+-----------
+
+The sequencer follows four rules:
+
+* It issues at most one VRF read a cycle.
+* A beat that can open a line issues only when the free slots, less the
+  line-writing beats in flight from VQ to CB, are at least one. The free-slot
+  count comes from a flop of the window.
+* After a FENCE, no later beat issues until the fence has reached CB and every
+  line that it marked has been pushed into the drain FIFO.
+* A store that crosses a 4 KiB page issues no beat past the boundary until its
+  next-page beat has been taken from the queue.
+
+The stages from VQ to CB hold at most six beats, so the slot credit never holds
+the sequencer while seven or more slots are free. Every beat that reaches CB
+finds a free slot, because the credit counts every beat in flight as if it
+opened a line.
+
+Latency
+-------
+
+An unmasked store makes its first VRF request in cycle 2, its first line is
+written in CB in cycle 7 and drn_valid rises in cycle 11. A masked store reads
+its mask in cycle 2 and its first data register in cycle 3, so drn_valid rises
+in cycle 12. Against the limit of 13 cycles this leaves two cycles for unmasked
+and one for masked stores. The figures hold for every store alone on an idle
+block whose first line holds an enabled byte, whether or not it fills that
+line, because the first line closes with its own write when no later store is
+in the block (section Line ordering). When the mask disables every byte of the
+first ``k`` lines, the first line to leave is line ``k``, and it leaves ``k``
+cycles later than the figures above.
+
+Throughput
+----------
+
+The sequencer issues one VRF read a cycle and leaves one cycle after an
+unaligned store for its flush line. Back-to-back LMUL-8 stores therefore take:
+
+=============================  =================================  ======
+store                          beats                              cycles
+=============================  =================================  ======
+aligned, unmasked              DATA(0) to DATA(7)                 8
+aligned, masked                MASK, DATA(0) to DATA(7)           9
+unaligned, unmasked            DATA(0) to DATA(7), FLUSH          9
+unaligned, masked              MASK with the previous FLUSH,      9
+                               DATA(0) to DATA(7)
+=============================  =================================  ======
+
+The drain sends one line a cycle, which matches the 8 and 9 lines that the
+stores write. The requirement is 8 cycles for an aligned and 9 for an
+unaligned LMUL-8 store. It is measured as the spacing of first drain beats over
+runs much longer than the time to fill the 64 slots (several hundred cycles),
+so that a drain slower than one line a cycle cannot hide behind free slots.
+
+Drain places
+------------
+
+drn_ready feeds flops only. A read decided in DR in cycle ``t`` reaches the
+output register at the end of cycle ``t + 1`` and is offered in cycle
+``t + 2``. If it leaves at the end of that cycle, the block knows in cycle
+``t + 3``, so reads decided in ``t``, ``t + 1`` and ``t + 2`` are all made
+before the first place is known to be free again. The drain therefore has
+three landing places, the output register and a two-line skid. A read issues
+only when the lines held plus the reads in flight leave a place for it (held
+plus in flight at most two). With two places the drain would send two lines in
+three cycles, and an aligned LMUL-8 store would take 12 cycles once the slots
+had filled.
+
+
+Line ordering
+=============
+
+Window and slots
+----------------
+
+The line store has 64 slots, which hold open and closed lines together. The
+window has WINDOW_LINES entries in flops. An entry holds valid, line tag (line
+address, 50 bits), byte-valid (64 bits), slot (6 bits), last-written age, idle
+count and fence-pending. At most one entry holds a given tag. All window
+decisions are taken in CB, and the next CB sees the updated entries, so
+back-to-back writes to one line merge.
+
+Merge and allocate
+------------------
+
+A line write that hits an entry merges. The byte-valid bits are ORed with the
+write's byte enables, and the line macros are written under the byte enables
+in the entry's slot, with ones written into the byte-enable macro under the
+same enables. A later store's bytes therefore replace an earlier store's bytes
+of the same address. A line write that misses allocates the lowest free slot
+and writes the line with the byte-enable macro under a full mask (its data is
+the byte enables). The byte-enable and parity macros are written with every
+line write, so a close writes no macro and only pushes the slot and line
+address into the drain FIFO.
+
+Closing with the write
+----------------------
+
+A line closes with its own write, in CB and through FIFO port B, when it is
+full after the write or when no store younger than the beat's store is in the
+queue, the CI register or the stages VQ to AL. A miss that closes with its own
+write takes a slot but no window entry, so it evicts nothing. A hit that closes
+frees its entry.
+
+Eviction
+--------
+
+A miss that stays open while every entry is valid evicts the least recently
+written entry, which closes through port B. When port A closes an entry in the
+same cycle, that entry is freed and nothing is evicted. Port B therefore takes
+at most one line a cycle, either the beat's own close or its eviction.
+
+Idle close
+----------
+
+While later stores follow, a partial line stays open for merging. An entry
+that has not been written for CLOSE_IDLE cycles is due for an idle close.
+CLOSE_IDLE is CTRL[3:0] with a reset value of 4. An entry last written in
+cycle ``t`` is due from cycle ``t + CLOSE_IDLE``, and from ``t + 1`` when
+CLOSE_IDLE is 0. An entry that the CB beat hits is not closed through port A
+in that cycle. The merge wins and the idle count restarts.
+
+Fence
+-----
+
+When a FENCE reaches CB, every open entry becomes fence-pending. The beats of
+earlier stores have been written or merged by then. Later beats wait at the
+sequencer until every fence-pending entry has been pushed, so no line written
+after the fence can reach the FIFO ahead of a line written before it.
+
+Drain FIFO
+----------
+
+Port A takes one idle or fence close a cycle, least recently written first
+among all due and fence-pending entries. Further idle and fence closes wait in
+their entries, still open. When both ports push in one cycle, port A's line
+enters the FIFO ahead of port B's. A line is pushed once. Port A skips the entry
+that the CB beat hits, a miss that closes with its own write has no entry, and
+no entry is evicted in a cycle in which port A closes one.
+
+The FIFO drains in close order. A pushed slot is read in DR no earlier than
+two cycles after the push, which is at least one cycle after its last write in
+LW. A slot becomes free at its drain read and can be allocated by a CB in a
+later cycle, so its next write comes at least two cycles after the read. A read
+and a write of one macro address are never issued in one cycle.
+
+Ordering guarantees
+-------------------
+
+A line is open from its allocation to its close, and the bytes written into it
+in that time form one version of the line. The rules above give these
+properties at the drain port:
+
+* Each enabled byte of a store is written into exactly one version of its line.
+  Within a version, a later store's byte replaces an earlier store's byte of the
+  same address.
+* Versions of one line leave in program order.
+* A byte that no store enabled is never enabled at the drain port, except where
+  a failed mask lane forces enables on (vsdb interface, section VRF read port).
+* Every line written before a fence leaves before any line written after it.
+* Every line that leaves has at least one enabled byte.
+
+``make model`` checks these rules with rumur in two models, at the smallest
+sizes at which lines collide. The message model treats a message that a state
+does not expect as an error. The cycle model covers CB, LW, DR and DO with the
+window table, slot map and FIFO and only the stalls and bypasses given here.
+
+Release to the freelist
+-----------------------
+
+A store's registers are released when its last beat passes LW. That is when its
+last line is accepted into the line store, or, for a store that writes no
+line, when its last beat reaches LW. fl_valid is asserted in the next cycle,
+so the release comes one cycle after the last line is accepted, against the two
+cycles allowed. Beats pass LW one a cycle in program order, so releases come
+one store a cycle in commit order. Every register of the group is released,
+read or not, and the mask register with a masked store. Fence and next-page
+beats release nothing. The sequencer keeps the ids of up to eight stores in
+flight, which covers a one-beat store in each of the seven stages from VQ to LW
+and one being released.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 66 16
+
+   * - unit
+     - contents
+     - flops (est.)
+   * - vsdb_commit_queue
+     - input register, 32-entry queue on three 32x46 macros (136 of 138 bits
+       used), bypass, cmt_ready from a flop with one entry of margin
+     - 200
+   * - vsdb_sequencer
+     - beats (mask, data, flush), line address per beat, page switch, slot
+       credits, fence stall, ids of eight stores, freelist port
+     - 800
+   * - vsdb_ecc
+     - capture register, SEC-DED per lane, error counters, first-error capture,
+       pending interrupt
+     - 1,100
+   * - vsdb_align
+     - mask register with per-lane error flags, byte-enable expansion, rotation,
+       byte parity, residual combine
+     - 1,750
+   * - vsdb_window
+     - WINDOW_LINES entries, slot free map, close decisions for FIFO ports A
+       and B
+     - 1,000 at 8
+   * - vsdb_line_store
+     - line write register, eight 64x64 data macros (one 64-bit lane each),
+       byte-enable macro, byte-parity macro
+     - 650
+   * - vsdb_drain
+     - closed-line FIFO with two pushes a cycle, line address table (64 x 50),
+       read rule, output register and two-line skid
+     - 5,600
+   * - vsdb_return_bus
+     - two stages of 601 bits, ungated valid flops, data stages gated by the
+       valid that loads them
+     - 1,200
+   * - vsdb_regs
+     - AXI4-Lite slave and registers (axi_clk)
+     - 400
+   * - vsdb_mbist
+     - March C- on all 13 macros in parallel, fail flags (core_clk)
+     - 150
+   * - vsdb_tap
+     - TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS (jtag_tck)
+     - 100
+
+The units add up to about 12,950 flops. A window entry is about 125 bits, so
+eight entries take about 1,000 flops. The drain's address table (3,200 flops)
+and its three landing places of 691 bits (2,073 flops) make up most of its
+5,600. The line write register holds 648 bits (write, allocate, slot, 512 data
+bits, 64 enables, 64 parity bits).
+
+Kit cells are used only inside wrappers: vsdb_clock_gate (ICGx1_ASAP7_75t_L),
+vsdb_sync (two flops a bit, no reset), vsdb_sram_64x64 and vsdb_sram_32x46 (the
+macro with its BIST input mux and read and write clock gates). The wrappers'
+macro enables are ANDed with the inverse of scan_en. The behavioural models of
+fakeregfile_64x64 and fakeregfile_32x46 are written for this block, because the
+kit's models do not have the macros' ports. A read and a write of one address
+at one edge is an assertion failure in the models.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 40 32
+
+   * - macro
+     - count
+     - use
+     - enabled
+   * - fakeregfile_32x46
+     - 3
+     - commit queue payload, 138 bits an entry
+     - on a queue write or read
+   * - fakeregfile_64x64
+     - 8
+     - line data, one 64-bit lane each, bit mask from the byte enables
+     - on a line write with an enabled byte in its lane, and on a drain read
+   * - fakeregfile_64x64
+     - 1
+     - byte enables, written with every line write
+     - on every line write and drain read
+   * - fakeregfile_64x64
+     - 1
+     - byte parity, written with the data under the same byte mask
+     - on every line write and drain read
+
+A macro is enabled only in a cycle in which it is read or written, and its read
+and write clock pins are gated by the same enables in its wrapper. No macro is
+enabled in idle. The kit's Liberty views of the macros are typical only, so
+every timing figure that involves a macro is an estimate and carries a 10%
+derate.
+
+The 64x64 macro is 8.36 x 28.0 um with its pins on M4 along its west face. The
+32x46 macro is 6.08 x 16.8 um. The 13 macros take 2,650 um².
+
+
+Clocks
+======
+
+core_clk clocks everything but the AXI registers and the TAP. axi_clk is
+core_clk through a vsdb_clock_gate enabled by axi_aclken, with scan_en as its
+test enable. The SoC raises axi_aclken in the core cycle immediately before
+each rising edge of its 500 MHz AXI clock, so the gate passes the core edge
+that coincides with that edge, and the rising edges of axi_clk line up with the
+SoC's AXI clock. axi_aclken is a core_clk input. The AXI domain is a gated
+branch of the core tree, and paths between it and the core are timed as
+synchronous paths. jtag_tck is asynchronous to both, and the TAP reaches the
+core only through vsdb_sync.
+
+==========  ======  ===============================================================
+clock       period  domain
+==========  ======  ===============================================================
+core_clk    1.0 ns  queue, datapath, window, line store, drain, return bus, ECC
+                    counters and pending interrupt, BIST
+axi_clk     2.0 ns  AXI slave, CTRL, IRQ_ENABLE, axi_irq
+jtag_tck    20 ns   TAP
+==========  ======  ===============================================================
+
+The BIST status (running, done and 13 fail flags) passes a vsdb_sync a bit on
+its way to the TAP. A start request travels the other way as a toggle flop in
+the TCK domain, which passes a vsdb_sync and is edge-detected on core_clk.
+
+
+Resets
+======
+
+Every flop has a synchronous reset or, where it holds data only, none.
+core_rst_n is synchronous to core_clk and axi_rst_n to axi_clk, and each is
+used directly in its domain. jtag_trst_n passes a vsdb_sync on jtag_tck and then
+resets the TAP synchronously, so it acts only while jtag_tck runs. Five rising
+edges of jtag_tck with jtag_tms high also reset the TAP.
+
+Each reset acts on its own domain alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - reset
+     - clears
+     - continues
+   * - core_rst_n
+     - queue, sequencer, pipeline, window, slot map, drain FIFO, output register
+       and skid, return-bus valids, ECC counters, first-error capture and
+       pending interrupt. A running BIST stops and its status returns to idle.
+       cmt_ready, cmt_empty, vrf_req_valid, fl_valid, drn_valid and
+       lrb_out_valid are low.
+     - AXI registers and TAP. A start request in flight may be lost.
+   * - axi_rst_n
+     - CTRL (CLOSE_IDLE returns to 4) and IRQ_ENABLE. The AXI ready and valid
+       outputs and axi_irq are low.
+     - all core traffic, with CLOSE_IDLE = 4. The ECC counters, first-error
+       capture and pending interrupt keep their values.
+   * - TAP reset
+     - TAP to Test-Logic-Reset with IDCODE in the instruction register
+     - a running BIST and all core traffic
+
+A core reset drops every store and line held in the block. They are neither
+drained nor returned to the freelist. The exact port behaviour at the start and
+end of each reset is given in the vsdb interface document, section Collisions
+and ordering.
+
+
+Modes
+=====
+
+=====  =========  =======  ===================================================================
+mode   test_mode  scan_en  clocks and macros
+=====  =========  =======  ===================================================================
+func   0          0        core_clk 1.0 ns, axi_clk 2.0 ns, jtag_tck 20 ns
+shift  1          1        core_clk and jtag_tck at 10 ns, every clock gate outside the
+                           macro wrappers forced on, every macro enable held low
+bist   1          0        clocks as in func, macro inputs from vsdb_mbist while BIST runs
+=====  =========  =======  ===================================================================
+
+test_mode is static. Scan capture uses the bist pin settings with BIST idle.
+The select of the macros' BIST input mux is bist_active, a flop of vsdb_mbist,
+and not test_mode, so capture exercises the functional leg of the mux. A BIST
+start is accepted only while test_mode is 1.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The first estimate is 12,300 flops at 0.36 um² (4,430 um²) and 35,000 other
+cells at 0.09 um² (3,150 um²), with 2,650 um² of macros, 10,230 um² in all. At
+53% utilization this needs a core of 19,300 um². At 1.2:1, wide east-west, that
+is 152.2 x 126.8 um, rounded to 153 x 127 um (19,430 um², 52.6% utilized). The
+unit estimates above add 650 flops of AXI, BIST and TAP logic that the first
+estimate leaves out. With them the core would be 19,700 um² (154 x 128 um). The
+first synthesis replaces these figures, and the outline is fixed from it at
+RTL freeze.
+
+Placement
+---------
+
+Data flows west to east. The commit queue, sequencer, VRF capture, ECC and align
+stages sit in the west third, with the three queue macros in the north-west
+corner against the north edge.
+
+The ten line macros stand in two rows of five, one against the north core edge
+and one against the south, with their pins facing west and a 9 um channel in
+front of each pin face. A row takes 5 x (8.36 + 9) = 86.8 um. It is placed from
+33% to 90% of the width, which is 50.5 to 137.7 um on a 153 um core, a span of
+87.2 um, leaving 0.4 um. The middle band between the rows is 127 - 2 x 28 =
+71 um high and holds the window, the line write register, the drain FIFO and
+the address table. The strip east of the rows is 15.3 um wide and holds the
+drain output and skid registers beside the 692 drain pins.
+
+The return-bus pins span the same x range as the macro rows, 50.5 to 137.7 um,
+on the south edge (in) and the north edge (out). The bus crosses the macro rows
+on M5 and M7 over the macros, which block M1 to M4 only. The first stage sits in
+the lower half of the middle band and the second in the upper half. The
+576-bit datapath crosses the bus on M4 and M6. In the 87.2 um span M5 has about
+1,800 tracks and M7 about 1,360, so the 601 wires split evenly take about 17%
+and 22% of them before the power straps.
+
+Pins
+----
+
+=====  ======  ==================================================  =====
+edge   length  interfaces                                          pins
+=====  ======  ==================================================  =====
+west   127 um  core_clk, core_rst_n, commit, VRF read, freelist    798
+east   127 um  drain                                               692
+south  153 um  return bus in, AXI4-Lite and axi_aclken             710
+north  153 um  return bus out, JTAG, test                          640
+=====  ======  ==================================================  =====
+
+Layers
+------
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+
+Clock tree
+==========
+
+Clock gating has two levels. Block gates near the root gate the pipeline (from
+the commit input to LW and the window) and the drain. The AXI gate is the
+third block gate. It is placed beside the AXI registers at the south edge and
+not near the root, so that the path from the axi_aclken pin to its enable stays
+short. Register-group gates come from the RTL's load enables.
+
+Every block gate above a macro or above vsdb_mbist is also enabled while BIST
+runs, and each macro's own read and write gates take their enables after the
+BIST input mux, so the macros are clocked in bist mode. vsdb_mbist, the
+synchronizers, the return-bus valid flops and a few activity flops run on the
+ungated core_clk. The return bus has no block gate, because its stages must
+move in every cycle in which a valid is in them.
+
+The macro clock pins are balanced against the registers that drive them so
+that the macros' 50 ps input hold is met by clock arrival, to avoid hold buffers
+on about 1,700 macro inputs.
+
+
+Scan and BIST
+=============
+
+Scan
+----
+
+Every flop is on scan. Scan uses SDFH flops, which have only a QN output, so
+chains invert. There are 16 chains, balanced in length within 10% and stitched
+by location. With about 12,950 flops a chain is about 810 flops long, which
+takes about 8.1 us to load at the 100 MHz shift clock. A chain passes from the
+jtag_tck domain to the core_clk domain only behind a lockup latch. scan_in and
+scan_out are ports of the RTL, and scan_out is tied to 0 there until scan
+insertion drives it from the chain ends.
+
+In shift, scan_en forces every clock gate outside the macro wrappers on through
+its test enable. The macros' own read and write gates have their test enable
+tied off and take only the macro enables, which scan_en holds low, so the macros
+are neither clocked nor accessed in shift. The macros are not on scan. Their inputs after the BIST
+mux are observed by no scan flop, so neither scan nor BIST tests the
+functional connections into the macros.
+
+BIST
+----
+
+vsdb_mbist runs March C- on all 13 macros in parallel:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). It writes
+all-zero and all-one words under a full write mask over addresses 0 to 63, and
+the 32-entry macros take part only at addresses 0 to 31. Because a read and a
+write of one address are never issued together, each cycle reads address ``a``
+and writes the address read in the cycle before, so an element takes 65 cycles
+and the run 6 x 65 = 390 cycles, 0.39 us at 1.0 GHz.
+
+A run is started through the TAP (MBIST_CTRL) and is accepted only while
+test_mode is 1 and no run is in progress. Its running, done and 13 fail flags
+are read through the TAP (MBIST_STATUS) and the AXI STATUS register. done and
+the fail flags stay until the next start or a core reset. A core reset stops a
+run, a TAP or AXI reset does not.
+
+A BIST run writes every word of every macro, so stores and lines held in the
+block are lost. BIST is run with the block empty and no traffic.
+
+
+Power and IR
+============
+
+Power
+-----
+
+Power is judged at the TT corner from the testbench's activity at three loads:
+
+==========  ====================================================  ==================
+load        workload                                              limit
+==========  ====================================================  ==================
+full        back-to-back unaligned masked LMUL-8 stores with      reference
+            random data and masks, return bus valid every cycle,
+            drn_ready always high
+partial     an aligned LMUL-1 store every fourth cycle, return    40% of full load
+            bus valid in 25% of cycles
+idle        no stores, return bus valid in 25% of cycles,         15% of full load
+            jtag_tck stopped                                      (standard cells)
+==========  ====================================================  ==================
+
+The idle limit has to absorb the clock tree itself and the return-bus flops,
+which toggle on the load unit's valid rather than on store traffic. In idle the
+pipeline, drain and AXI block gates are off, no macro is enabled and the
+return-bus data stages load only with a valid.
+
+At least 92% of flops must sit behind a clock gate. The flops outside every gate
+are those of vsdb_mbist (about 150), the TAP (about 100), the synchronizers
+(34), the two return-bus valids and a few activity flops, about 290 of 12,950
+or 2.2%. The limit allows 8%, about 1,030 flops.
+
+IR drop
+-------
+
+Static IR drop must stay within 3% per rail at 1.25 times full-load power.
+Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% per rail at
+full load. The macros count 2.5 mW per 64x64 and 1.5 mW per 32x46, 29.5 mW in
+all.
+
+The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps over
+cells and macros, M7 (vertical) straps that join M6 to M8, and M8 (horizontal)
+and M9 straps under a bump array. VDD and VSS bumps alternate in a checkerboard
+on a 50 um pitch, offset 25 um from the die corner. Each bump is a set of source
+points on the M9 straps under it. A 153 x 127 um die has bumps at x = 25, 75
+and 125 um and y = 25, 75 and 125 um, nine in all, five of one rail and four of
+the other. The macro rows lie under the bump rows at y = 25 and 125 um, and each
+row spans the bumps at x = 75 and 125 um, which belong to opposite rails, so
+each row reaches both rails.
+
+A sheet estimate of a plain mesh gives 3 to 4% on the rail with fewer bumps, so
+IR is the highest risk among the targets. The M5 to M9 straps are sized from a
+drop budget per layer for this bump map, and the drop is estimated at placement
+(bump sources on M9) before routing.
+
+
+Budgets
+=======
+
+Timing
+------
+
+At SS the 1,000 ps period less the 30 ps setup uncertainty and the 5% derate
+(about 50 ps) leaves about 920 ps. Clock-to-output and setup take about 70 ps
+of it, so a stage has about 850 ps of logic, 20 to 25 gate levels. Placed slack
+is to be within 50 ps at the end of the trial netlist. Hold is checked at SS and
+FF with 8 ps of uncertainty. Flops, clock buffers and most logic use LVT, and
+SLVT is allowed on at most 35% of cells.
+
+Every port is driven by BUFx4_ASAP7_75t_L and loaded with 10 fF. The external
+delays leave the following time inside the block, before uncertainty and
+derate:
+
+=====================  ==========  ================  =========  =========================
+ports                  clock       external delay    inside     path inside
+=====================  ==========  ================  =========  =========================
+commit inputs          core_clk    500 ps            500 ps     pin to CI register
+cmt_ready, cmt_empty   core_clk    500 ps            500 ps     flop to pin
+vrf_req_*              core_clk    400 ps            600 ps     flop to pin
+vrf_rsp_data           core_clk    400 ps            600 ps     pin to capture register
+fl_*                   core_clk    550 ps            450 ps     flop to pin
+drn_* outputs          core_clk    450 ps            550 ps     flop to pin
+drn_ready              core_clk    500 ps            500 ps     pin to flops only
+lrb_in_*               core_clk    450 ps            550 ps     pin to first stage
+lrb_out_*              core_clk    450 ps            550 ps     second stage to pin
+axi_aclken             core_clk    400 ps            600 ps     pin to AXI clock gate
+AXI4-Lite              axi_clk     800 ps            1,200 ps   pin to flop, flop to pin
+core_rst_n             core_clk    400 ps            600 ps     pin to every core flop
+JTAG                   jtag_tck    8 ns              12 ns      pin to flop, flop to pin
+test ports (shift)     10 ns       4 ns              6 ns       pin to flop, flop to pin
+=====================  ==========  ================  =========  =========================
+
+axi_aclken is sampled by its gate on every core_clk edge, so an 800 ps budget on
+axi_clk would leave it about 125 ps after gate setup and uncertainty. It has
+40% of core_clk instead.
+
+Targets
+-------
+
+===========================  ===================================  ==========================
+target                       limit                                plan
+===========================  ===================================  ==========================
+latency to first line        13 cycles from commit                11 unmasked, 12 masked
+throughput, LMUL-8           8 cycles aligned, 9 unaligned        8 and 9
+freelist release             within 2 cycles of the last line     1 cycle
+idle power                   15% of full load                     block gates off, no macro
+                                                                  enabled
+partial power                40% of full load
+clock gating                 92% of flops behind a gate           about 97.8%
+static IR drop               3% at 1.25 x full load, per rail     2.4% at full load
+SLVT                         35% of cells
+scan                         16 chains within 10%                 about 810 flops a chain
+outline                      1.2:1 at 53%                         153 x 127 um
+cells                                                             48,000 placed (estimate)
+===========================  ===================================  ==========================
