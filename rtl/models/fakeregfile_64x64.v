@@ -1,0 +1,44 @@
+module fakeregfile_64x64 (
+  input             rclk,
+  input             ren_in,
+  input      [5:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wclk,
+  input             wen_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:63];
+
+  // the first access is not checked, because it can come from flops that reset has not reached yet
+  reg read_armed;
+  reg write_armed;
+
+  initial begin
+    read_armed = 1'b0;
+    write_armed = 1'b0;
+  end
+
+  // both clocks are gated from one clock, and the other port's clock is high here only at a shared edge
+
+  // read port
+  always @(posedge rclk)
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+      read_armed <= 1'b1;
+      if ((read_armed || write_armed) && wclk && wen_in && waddr_in == raddr_in)
+        $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
+    end
+
+  // masked write port
+  always @(posedge wclk)
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      write_armed <= 1'b1;
+      if ((read_armed || write_armed) && rclk && ren_in && raddr_in == waddr_in)
+        $error("fakeregfile_64x64: read and write of address %0d at one edge", waddr_in);
+    end
+
+endmodule
