@@ -55,7 +55,8 @@ Resets
      - timing
      - effect
    * - core_rst_n
-     - synchronous to core_clk, 400 ps input delay
+     - synchronous to core_clk, 400 ps input delay, low for at least three
+       cycles
      - drops every store and line held, whose registers are not returned to
        rename
    * - axi_rst_n
@@ -159,6 +160,8 @@ The neighbours must meet these protocol rules, which the block does not check:
   it.
 * The core completes a fence by waiting for cmt_empty.
 * The load unit counts on exactly two cycles through the block.
+* The L1D relies on no order of lines other than program order among versions
+  of one line and the order across a fence.
 * drn_ready may be driven late in the cycle, because it feeds flops only.
 
 
@@ -175,16 +178,17 @@ bist   1          0        as in func
 
 test_mode is static. Every flop is on one of 16 scan chains, balanced in length
 within 10%, with inputs scan_in[15:0] and outputs scan_out[15:0]. A chain is
-about 810 flops long in the plan, about 8.1 us to load at 100 MHz. The chains
+about 815 flops long in the plan, about 8.2 us to load at 100 MHz. The chains
 use SDFH flops, which shift through QN, and the chain description delivered
 with the netlist gives each chain's order, length and inversion. scan_en forces
 every clock gate on except the macros' own, so axi_clk follows core_clk in
-shift whatever axi_aclken does, and the macros are not clocked. A chain crosses from jtag_tck to core_clk flops only behind a lockup
-latch. Capture runs with test_mode at 1 and scan_en at 0.
+shift whatever axi_aclken does, and the macros are not clocked. A chain crosses
+from jtag_tck to core_clk flops only behind a lockup latch. Capture runs with
+test_mode at 1 and scan_en at 0.
 
 The 13 SRAM macros are not on scan. They are tested by March C- BIST, which is
 started and read through the TAP (vsdb interface, section JTAG port). A run
-takes 390 core_clk cycles, needs test_mode at 1 and overwrites every macro. The
+takes 391 core_clk cycles, needs test_mode at 1 and overwrites every macro. The
 functional connections from the BIST mux into the macros are observed by
 neither scan nor BIST.
 

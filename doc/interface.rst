@@ -40,7 +40,8 @@ Clock and reset
      - 1
      - core_clk
      - 400 ps
-     - reset of the core domain, active low, synchronous to core_clk
+     - reset of the core domain, active low, synchronous to core_clk, held
+       low for at least three cycles
 
 The AXI and JTAG clocks and resets are listed with their ports.
 
@@ -151,7 +152,10 @@ fence       1          0              none
 ==========  =========  =============  ============================================
 
 Every beat takes one entry of the 32-entry commit queue. cmt_ready comes from a
-flop with one entry of margin, so it can be low while one entry is still free.
+flop with one entry of margin. It is high in cycle ``t + 1`` when the entries in
+the queue, plus one for a new beat in the input register and one for a beat
+accepted in cycle ``t``, come to at most 31, so it can be low while one entry is
+still free.
 
 Store bytes
 -----------
@@ -167,7 +171,8 @@ little-endian. Its bytes are store bytes ``e * esize`` to
 ``e * esize + esize - 1``. Store byte ``b`` is byte ``b mod 64`` of data
 register ``b / 64``, and byte ``j`` of a register is bits [8j+7:8j] of its 512
 corrected data bits. The store reads ``n = ceil(vl * esize / 64)`` data
-registers, none when vl is 0.
+registers. A store with vl = 0 reads no register, not even the mask register of
+a masked store, and writes nothing, but its registers are released.
 
 Mask bit ``e`` is bit ``e`` of the corrected data bits of register cmt_vmask.
 Store byte ``b`` of element ``e = b / esize`` is enabled when ``e`` is below vl
@@ -191,7 +196,8 @@ enabled byte lies past the boundary, and its page is then not used. A store
 holds at most 512 bytes, so it never crosses twice.
 
 The block issues no beat of the store past the boundary until the next-page
-beat has been accepted, so a missing next-page beat stalls the block.
+beat has been accepted in an earlier cycle, so a missing next-page beat stalls
+the block. A next-page beat that follows no crossing store is dropped.
 
 For example, an e8 LMUL-8 store with vl = 512 at page offset 0xF00 covers page
 offsets 0xF00 to 0x10FF. Its lines at offsets 0xF00, 0xF40, 0xF80 and 0xFC0 are
@@ -207,10 +213,11 @@ committed after it. Stores behind a fence wait at the sequencer until the lines
 open at the fence have been closed.
 
 cmt_empty is high when nothing is held in the block: no beat in the queue, CI
-register, sequencer or pipeline, no open or closed line in the window or
-slots, and no line in the drain FIFO, output register or skid. It falls in the
-cycle after any beat is accepted and rises after the last line has left the
-drain port. The core completes a fence by waiting for cmt_empty.
+register, sequencer or pipeline, no open or closed line in the window or slots,
+no line in the drain FIFO, output register or skid, and no release still to be
+sent. It falls in the cycle after any beat is accepted and rises after the last
+line has left the drain port and the last release has been sent. The core
+completes a fence by waiting for cmt_empty.
 
 
 VRF read port
@@ -252,12 +259,13 @@ Requests
 --------
 
 The block makes at most one request a cycle. For each store, in commit order,
-it reads the mask register (cmt_vmask) of a masked store and then data
-registers 0 to ``n - 1``. Next-page and fence beats read nothing, and neither
-does the cycle that an unaligned store's flush line takes. A request made in
-cycle ``t`` is answered on vrf_rsp_data in cycle ``t + 2`` and captured at the
-end of that cycle. vrf_rsp_data is ignored in every other cycle. On an idle
-block, the first request for a store committed in cycle 0 is made in cycle 2.
+it reads the mask register (cmt_vmask) of a masked store whose vl is above 0
+and then data registers 0 to ``n - 1``. Next-page and fence beats, stores with
+vl = 0 and the cycle that a store's flush line takes read nothing. A request
+made in cycle ``t`` is answered on vrf_rsp_data in cycle ``t + 2`` and captured
+at the end of that cycle. vrf_rsp_data is ignored in every other cycle. On an
+idle block, the requests for a store committed in cycle 0 are made one a cycle
+from cycle 2.
 
 Data layout
 -----------
@@ -352,9 +360,11 @@ the received data bits. The syndrome of each lane is decoded as follows:
 
 Every lane of every read is decoded and counted, mask reads included, whether or
 not its bytes are enabled. ECC_CORR and ECC_UNCORR count one a lane a read and
-stop at 0xFFFF. ECC_FIRST captures the register id and lane of the first
-uncorrectable error since it was last cleared. IRQ_STATUS[0] is set by every
-uncorrectable error.
+stop at 0xFFFF. ECC_FIRST captures the register id of the first read with an
+uncorrectable error since it was last cleared, and the lowest lane of that read
+with an uncorrectable error. IRQ_STATUS[0] is set by every uncorrectable error.
+The counters, ECC_FIRST and IRQ_STATUS are updated in the cycle after the read's
+EC cycle.
 
 Poisoning
 ---------
@@ -431,9 +441,20 @@ cycle, and with drn_ready high a line can leave in every cycle.
 
 On an enabled byte, drn_par[i] is the even parity of the byte
 (``drn_par[i] = ^drn_data[8i+7:8i]``), inverted when the byte is poisoned. On a
-disabled byte, drn_data is zero and drn_par is 0. drn_be is never all zero. The
-order in which lines leave is given in the vsdb specification, section Line
-ordering.
+disabled byte, drn_data is zero and drn_par is 0. drn_be is never all zero.
+drn_addr, drn_data, drn_be and drn_par are undefined after a core reset until
+the first line is offered, and are meaningful only while drn_valid is high.
+
+The port guarantees two orders. Versions of one line leave in program order,
+and every line holding bytes of a store committed before a fence leaves before
+any line holding bytes of a store committed after it. No other order is
+promised. Different lines leave in the order in which they close (vsdb
+specification, section Line ordering), which depends on the addresses,
+CLOSE_IDLE and drn_ready, and the L1D must not rely on it. For a store alone on
+an idle block, drn_valid first rises in cycle ``11 + m + k`` after its commit
+handshake in cycle 0, where ``m`` is 1 for a masked store and ``k`` is the
+number of its leading lines with no enabled byte (vsdb specification, section
+Latency).
 
 
 Freelist port
@@ -487,9 +508,11 @@ fl_valid is high for one cycle a store, in the cycle after the store's last beat
 passes LW, and the other outputs are meaningful only in that cycle.
 fl_vreg_valid has its low ``LMUL`` bits set, because every register of the
 group is released whether it was read or not. Releases come in commit order, at
-most one a cycle. Fence and next-page beats release nothing. For an aligned
-unmasked LMUL-1 store committed on an idle block in cycle 0, fl_valid is high in
-cycle 9.
+most one a cycle. Fence and next-page beats release nothing. For a store
+committed on an idle block in cycle 0, fl_valid is high in cycle ``8 + b``, where
+``b`` is its number of beats: one for a mask read, one a data register, one for a
+flush line, and 1 in all for a store with vl = 0 (vsdb specification, section
+Beats). For an aligned unmasked LMUL-1 store this is cycle 9.
 
 
 Return bus
@@ -652,15 +675,21 @@ Protocol
 --------
 
 The port is an AXI4-Lite slave without the protection signals. The write
-address and write data may arrive in either order or together, and the write
-takes effect when both have been accepted. The block handles one write and one
+address and write data may arrive in either order or together. The write takes
+effect at the axi_clk edge at which both the address and the data are present,
+and axi_bvalid rises in the next cycle. The block handles one write and one
 read at a time. It takes no further write address or data until the B response
 of the previous write has been accepted, and no further read address until the
-R response has been accepted. Reads of addresses that hold no register return
-0, and writes to them are ignored. Both responses are always OKAY. A byte lane
-whose strobe is 0 is not written.
+R response has been accepted, so a write and a read each take at least two AXI
+cycles. Both responses are always OKAY.
 
-The ready and valid outputs are low while axi_rst_n is low.
+The address is decoded on all 12 bits. Reads of addresses that hold no
+register, including every address with bits [1:0] not zero, return 0, and
+writes to them are ignored. A byte lane whose strobe is 0 is not written.
+axi_rdata is 0 after an AXI reset and holds its value between reads.
+
+Every ready output comes from a flop. The ready and valid outputs are low while
+axi_rst_n is low and in the first AXI cycle after it rises.
 
 axi_aclken phase
 ----------------
@@ -734,8 +763,8 @@ Registers
      - ECC_FIRST
      - RO, WC
      - 0 (core reset)
-     - [31] valid, [10:8] lane, [6:0] register id of the first uncorrectable
-       error
+     - [31] valid, [10:8] lowest failing lane, [6:0] register id of the first
+       read with an uncorrectable error. All bits read 0 while [31] is 0.
    * - 0x018
      - IRQ_STATUS
      - W1C
@@ -747,16 +776,21 @@ Registers
      - 0 (AXI reset)
      - [0] enables axi_irq
 
-RO registers ignore writes. WC registers are cleared by any write with a nonzero
-strobe, whatever its data. IRQ_STATUS[0] is cleared by a write of 1 to bit 0
-with axi_wstrb[0] set. Bits not listed read 0 and ignore writes.
+RO registers ignore writes. CTRL and IRQ_ENABLE are written under
+axi_wstrb[0] only, as their fields lie in byte 0. WC registers are cleared by
+any write with a nonzero strobe, whatever its data. IRQ_STATUS[0] is cleared by
+a write of 1 to bit 0 with axi_wstrb[0] set. Bits not listed read 0 and ignore
+writes.
 
 CTRL and IRQ_ENABLE are AXI-domain flops, reset by axi_rst_n. ECC_CORR,
 ECC_UNCORR, ECC_FIRST and IRQ_STATUS are core-domain state, reset by core_rst_n
-and kept through an AXI reset. A clear is a level that the AXI domain holds for
-one AXI cycle, so it acts in both core cycles of that AXI cycle. axi_irq is an
-axi_clk flop loaded with IRQ_STATUS[0] AND IRQ_ENABLE[0]. CLOSE_IDLE is used by
-the window as given in the vsdb specification, section Line ordering.
+and kept through an AXI reset. A clear is an axi_clk flop that is high for the
+one AXI cycle after the write takes effect, so it acts in both core cycles of
+that AXI cycle. A clear of a counter or of ECC_FIRST wins over a count or a
+capture in those cycles, and a new error wins over a clear of IRQ_STATUS.
+axi_irq is an axi_clk flop loaded with IRQ_STATUS[0] AND IRQ_ENABLE[0].
+CLOSE_IDLE is used by the window as given in the vsdb specification, section
+Line ordering.
 
 
 JTAG port
@@ -813,7 +847,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 jtag_tms high reset the TAP, and so does jtag_trst_n, which passes a two-flop
 synchronizer on jtag_tck and then acts at the next rising edge. The TAP ignores
 jtag_tms at the first two or three rising edges of jtag_tck after jtag_trst_n
-rises.
+rises. jtag_tdo comes from a flop on the falling edge of jtag_tck and is 0
+outside Shift-IR and Shift-DR, as the port has no tri-state. BYPASS,
+MBIST_CTRL and the unused codes capture 0 at Capture-DR.
 
 ============  ======  =====  =================================================
 instruction   code    DR     use
@@ -847,12 +883,15 @@ BIST
 ----
 
 A start request crosses from jtag_tck to core_clk through a synchronizer and is
-accepted only while test_mode is 1 and no run is in progress. A run takes 390
-core cycles (vsdb specification, section Scan and BIST). running is set while
-it runs, and done and the fail flags are set at its end and stay until the next
-accepted start or a core reset. A macro's fail flag is set when any read of the
-run returns a word other than the one written. The status bits cross to
-jtag_tck each through its own synchronizer and are also visible in STATUS.
+accepted only while test_mode is 1 and no run is in progress. The request is a
+toggle flop in the jtag_tck domain, and it has no reset, because a reset would
+look like a request. In a four-state simulation it starts unknown, so no run
+can be started there. A run takes 391 core cycles (vsdb specification, section
+Scan and BIST). running is set while it runs, and done and the fail flags are
+set at its end and stay until the next accepted start or a core reset. A
+macro's fail flag is set when any read of the run returns a word other than the
+one written. The status bits cross to jtag_tck each through its own
+synchronizer and are also visible in STATUS.
 
 A run writes every word of every macro, so it is started with the block empty
 and no traffic.
@@ -931,11 +970,21 @@ and a testbench must accept each.
        block.
    * - An idle or fence close in the cycle of a beat's own close
      - Both lines are pushed in that cycle, the idle or fence close (port A)
-       ahead of the beat's own close (port B), and they leave in that order.
-       They are different lines. Further idle or fence closes wait, still open.
+       ahead of the beat's own close (port B). They are different lines on the
+       same side of every fence, so their order at the drain port is free.
+       Further idle or fence closes wait, still open.
    * - A miss that needs an entry while port A closes one
-     - Nothing is evicted. The entry closed through port A is freed, and the
+     - Nothing is evicted, so port A and an eviction never push the same
+       slot. The entry closed through port A is freed, and the
        missing line takes it.
+   * - A store accepted while a partial line of an earlier store reaches CB
+     - A store accepted in cycle ``t`` counts as a later store from cycle
+       ``t + 1``. When it is the only later store, a partial line of the earlier
+       store written in CB in cycle ``t`` or before closes with its own write,
+       and one written in cycle ``t + 1`` or later stays open for merging. In
+       the first case a write of the new store to that line opens a second
+       version, which leaves after the first. Fences and next-page beats never
+       count as later stores.
    * - A write and the drain read of one slot
      - Never in one cycle. A slot is read at least two cycles after its push,
        which is at least one cycle after its last write, and a freed slot is
@@ -966,10 +1015,11 @@ and a testbench must accept each.
      - The set wins. IRQ_STATUS[0] is 1 after an uncorrectable error in either
        core cycle of the clearing AXI cycle.
    * - A clear of ECC_FIRST and an uncorrectable error in one cycle
-     - The order is free. ECC_FIRST is either empty or holds the new error.
+     - The clear wins. An error captured in either core cycle of the clearing
+       AXI cycle is lost, and ECC_FIRST reads 0 until the next uncorrectable
+       error. The error is still counted and sets IRQ_STATUS.
    * - Uncorrectable errors in several lanes of the first failing read
-     - ECC_FIRST holds one of those lanes, and which one is free. Each lane is
-       counted.
+     - ECC_FIRST holds the lowest of those lanes. Each lane is counted.
    * - A write of CLOSE_IDLE while lines are open
      - Whether open lines are judged by the old or the new value is free. Every
        open line still closes by the rules.

@@ -75,29 +75,41 @@ Beats
 -----
 
 From VQ on, the sequencer issues one beat a cycle. A store with element size
-``esize`` (1, 2, 4 or 8 bytes) and vl elements has
-``n = ceil(vl * esize / 64)`` active registers, and registers past ``n`` are
-not read. The beats are:
+``esize`` (1, 2, 4 or 8 bytes) and vl elements covers ``S = vl * esize`` bytes
+and has ``n = ceil(S / 64)`` active registers. Registers past ``n`` are not
+read. With ``o = cmt_addr[5:0]``, the beats of a store come in this order:
 
-* MASK: the VRF read of the mask register of a masked store. It may also carry
-  the FLUSH of the store before it.
+* MASK: the VRF read of the mask register of a masked store whose vl is above
+  0. It may also carry the FLUSH of the store before it.
 * DATA(i): the VRF read of data register ``i`` (0 to ``n`` - 1). It writes line
   ``i`` of the store.
-* FLUSH: no VRF read. It writes line ``n`` from the residual and exists only for
-  unaligned stores. It rides on the next store's MASK beat when the next store
-  is masked, otherwise it takes a cycle of its own.
+* FLUSH: no VRF read. It writes line ``n`` from the residual. A store has a
+  flush only when its last byte lies past line ``n`` - 1, that is when
+  ``o + S > 64 * n``, so an unaligned store whose bytes end inside its last
+  data line has none.
+
+Two more kinds of beat carry no store:
+
 * FENCE: no read and no line. It reaches CB like any beat.
 * bubble.
 
-With ``o = cmt_addr[5:0]``, register ``i`` is rotated so that its byte ``j``
-lands at line position ``(o + j) mod 64``. Line ``i`` of the store (line
-address ``base + i``, with ``base = cmt_addr[55:6]`` and the page switched at a
-4 KiB boundary) holds rotated register ``i`` at positions ``o`` and above and
-the residual, rotated register ``i - 1``, below ``o``. Line 0 has no residual
-and the flush line holds only the residual. An aligned store therefore writes
-``n`` lines and an unaligned one ``n + 1``, and each line of a store is written
-exactly once. A line write whose byte enables are all zero opens nothing and
-writes nothing.
+A FLUSH rides on the next store's MASK beat when that store is masked and is
+already in the queue or the CI register in the cycle in which the flush would
+issue. Otherwise the flush takes a beat of its own, so a fence between two
+stores keeps the first store's flush ahead of the fence.
+
+A store with vl = 0, masked or not, is a single beat that reads no register, not
+even its mask, and writes no line. It only releases its registers, and no flush
+rides on it.
+
+Register ``i`` is rotated so that its byte ``j`` lands at line position
+``(o + j) mod 64``. Line ``i`` of the store (line address ``base + i``, with
+``base = cmt_addr[55:6]`` and the page switched at a 4 KiB boundary) holds
+rotated register ``i`` at positions ``o`` and above and the residual, rotated
+register ``i - 1``, below ``o``. Line 0 has no residual and the flush line holds
+only the residual. A store therefore writes ``n`` lines, or ``n + 1`` with a
+flush, and each line of a store is written exactly once. A line write whose byte
+enables are all zero opens nothing and writes nothing.
 
 The store-level rules (element layout, page crossing, masks, SEC-DED and
 poisoning) are given in the vsdb interface document, sections Commit port and
@@ -106,16 +118,21 @@ VRF read port.
 Issue rules
 -----------
 
-The sequencer follows four rules:
+The sequencer follows these rules:
 
 * It issues at most one VRF read a cycle.
-* A beat that can open a line issues only when the free slots, less the
-  line-writing beats in flight from VQ to CB, are at least one. The free-slot
-  count comes from a flop of the window.
-* After a FENCE, no later beat issues until the fence has reached CB and every
-  line that it marked has been pushed into the drain FIFO.
-* A store that crosses a 4 KiB page issues no beat past the boundary until its
-  next-page beat has been taken from the queue.
+* Only DATA and FLUSH beats need a slot. Such a beat issues only when the
+  free-slot count exceeds the number of DATA and FLUSH beats from VQ to CB, the
+  one in CB included. Every such beat counts, also one whose enables turn out to
+  be zero or which merges. The count comes from a flop of the window at the
+  start of the cycle. It includes every allocation made in CB up to the cycle
+  before and may count a slot freed by the drain late, but never early.
+* No beat issues while a FENCE is anywhere from VQ to CB or while any window
+  entry is fence-pending (fence_busy). The stall holds every beat, fences
+  included.
+* A beat of a crossing store past the 4 KiB boundary issues only after the
+  store's next-page beat was taken from the queue in an earlier cycle. A
+  next-page beat that arrives with no crossing store in progress is dropped.
 
 The stages from VQ to CB hold at most six beats, so the slot credit never holds
 the sequencer while seven or more slots are free. Every beat that reaches CB
@@ -125,22 +142,43 @@ opened a line.
 Latency
 -------
 
-An unmasked store makes its first VRF request in cycle 2, its first line is
-written in CB in cycle 7 and drn_valid rises in cycle 11. A masked store reads
-its mask in cycle 2 and its first data register in cycle 3, so drn_valid rises
-in cycle 12. Against the limit of 13 cycles this leaves two cycles for unmasked
-and one for masked stores. The figures hold for every store alone on an idle
-block whose first line holds an enabled byte, whether or not it fills that
+For a store committed in cycle 0 on an otherwise idle block, the sequencer makes
+the first VRF request in cycle 2 and one request a cycle after it, the mask
+register first when the store is masked and vl is above 0. Let ``m`` be 1 for a
+masked store and 0 otherwise, ``k`` the number of leading lines of the store
+that hold no enabled byte, and ``b`` the number of beats (``m + n``, plus one
+with a flush, and 1 for vl = 0). Then:
+
+=========================================  ===================
+event                                      cycle
+=========================================  ===================
+first VRF request                          2
+first line with an enabled byte in CB      ``7 + m + k``
+drn_valid first high                       ``11 + m + k``
+last beat in CB                            ``6 + b``
+fl_valid high                              ``8 + b``
+=========================================  ===================
+
+The latency limit of 13 cycles runs from the commit handshake to the first line
+with an enabled byte on the drain port. With ``k`` = 0 it is 11 cycles for an
+unmasked and 12 for a masked store, whether or not the store fills its first
 line, because the first line closes with its own write when no later store is
-in the block (section Line ordering). When the mask disables every byte of the
-first ``k`` lines, the first line to leave is line ``k``, and it leaves ``k``
-cycles later than the figures above.
+in the block (section Line ordering). This leaves two cycles for unmasked and
+one for masked stores.
+
+Known limitation: a masked store whose mask disables every byte of its first
+``k`` lines drains its first line in cycle ``11 + m + k``, so it misses the limit
+of 13 cycles for ``k`` of 2 or more. For example, an aligned e8 LMUL-4 store
+whose mask clears elements 0 to 127 drains its first line in cycle 14. The
+sequencer reads every active register in order and cannot skip one that the mask
+clears, because the mask is known only after its own read has passed EC.
 
 Throughput
 ----------
 
-The sequencer issues one VRF read a cycle and leaves one cycle after an
-unaligned store for its flush line. Back-to-back LMUL-8 stores therefore take:
+The sequencer issues one VRF read a cycle and gives a store's flush line a
+cycle of its own unless it rides on the next store's mask read. Back-to-back
+LMUL-8 stores therefore take:
 
 =============================  =================================  ======
 store                          beats                              cycles
@@ -166,11 +204,14 @@ output register at the end of cycle ``t + 1`` and is offered in cycle
 ``t + 2``. If it leaves at the end of that cycle, the block knows in cycle
 ``t + 3``, so reads decided in ``t``, ``t + 1`` and ``t + 2`` are all made
 before the first place is known to be free again. The drain therefore has
-three landing places, the output register and a two-line skid. A read issues
-only when the lines held plus the reads in flight leave a place for it (held
-plus in flight at most two). With two places the drain would send two lines in
-three cycles, and an aligned LMUL-8 store would take 12 cycles once the slots
-had filled.
+three landing places, the output register and a two-line skid. The read rule
+counts the valid flags of the read-data stage (the cycle after DR), the output
+register and the skid at the start of the cycle, and a read issues only when
+fewer than three are set. drn_ready only enables the loads of the output
+register and the skid. Three places are exactly what is needed. A read allowed
+with three lines held would overwrite a line in the skid, and with two places
+the drain would send two lines in three cycles, so an aligned LMUL-8 store
+would take 12 cycles once the slots had filled.
 
 
 Line ordering
@@ -204,17 +245,22 @@ Closing with the write
 
 A line closes with its own write, in CB and through FIFO port B, when it is
 full after the write or when no store younger than the beat's store is in the
-queue, the CI register or the stages VQ to AL. A miss that closes with its own
-write takes a slot but no window entry, so it evicts nothing. A hit that closes
-frees its entry.
+queue, the CI register or the stages VQ to AL. Only stores count, not fences or
+next-page beats, and a store committed in cycle ``t`` counts from cycle
+``t + 1``, when it is in the CI register. A miss that closes with its own write
+takes a slot but no window entry, so it evicts nothing. A hit that closes frees
+its entry.
 
 Eviction
 --------
 
 A miss that stays open while every entry is valid evicts the least recently
 written entry, which closes through port B. When port A closes an entry in the
-same cycle, that entry is freed and nothing is evicted. Port B therefore takes
-at most one line a cycle, either the beat's own close or its eviction.
+same cycle, the missing line takes that entry and nothing is evicted, so port A
+and an eviction never push the same slot. The least recently written entry has
+the largest idle count, so the entry that port A closes in such a cycle is the
+one that the eviction would have picked. Port B therefore takes at most one
+line a cycle, either the beat's own close or its eviction.
 
 Idle close
 ----------
@@ -223,16 +269,21 @@ While later stores follow, a partial line stays open for merging. An entry
 that has not been written for CLOSE_IDLE cycles is due for an idle close.
 CLOSE_IDLE is CTRL[3:0] with a reset value of 4. An entry last written in
 cycle ``t`` is due from cycle ``t + CLOSE_IDLE``, and from ``t + 1`` when
-CLOSE_IDLE is 0. An entry that the CB beat hits is not closed through port A
-in that cycle. The merge wins and the idle count restarts.
+CLOSE_IDLE is 0, and it closes in that cycle unless port A takes an older entry.
+An entry that the CB beat hits is not closed through port A in that cycle. The
+merge wins and the idle count restarts.
 
 Fence
 -----
 
-When a FENCE reaches CB, every open entry becomes fence-pending. The beats of
-earlier stores have been written or merged by then. Later beats wait at the
-sequencer until every fence-pending entry has been pushed, so no line written
-after the fence can reach the FIFO ahead of a line written before it.
+When a FENCE is in CB, every entry open in that cycle becomes fence-pending
+from the next cycle, so in the fence's own cycle port A considers idle entries
+only. The beats of earlier stores have been written or merged by then.
+fence_busy, the OR of the fence-pending flags, goes to the sequencer as a flop.
+Later beats wait at the sequencer while a fence is from VQ to CB and while
+fence_busy is high, so no line written after the fence can reach the FIFO
+ahead of a line written before it, and no later write can merge into a
+fence-pending line.
 
 Drain FIFO
 ----------
@@ -244,11 +295,16 @@ enters the FIFO ahead of port B's. A line is pushed once. Port A skips the entry
 that the CB beat hits, a miss that closes with its own write has no entry, and
 no entry is evicted in a cycle in which port A closes one.
 
-The FIFO drains in close order. A pushed slot is read in DR no earlier than
-two cycles after the push, which is at least one cycle after its last write in
-LW. A slot becomes free at its drain read and can be allocated by a CB in a
-later cycle, so its next write comes at least two cycles after the read. A read
-and a write of one macro address are never issued in one cycle.
+The FIFO has 64 entries, each holding a slot and its line address, and drains
+in close order. The pushes of a cycle are registered at the end of CB and
+written into the FIFO at the end of LW, so a pushed slot is read in DR no
+earlier than two cycles after the push, which is at least one cycle after its
+last write in LW. A line that closes with the drain idle raises drn_valid four
+cycles after its push. A slot becomes free at its drain read, and the window
+can allocate it in the CB of the next cycle, so its next write comes at least
+two cycles after the read. A read and a write of one macro address are never
+issued in one cycle. The data and parity of disabled bytes are cleared as a
+line lands in the output register or the skid.
 
 Ordering guarantees
 -------------------
@@ -266,24 +322,132 @@ properties at the drain port:
 * Every line written before a fence leaves before any line written after it.
 * Every line that leaves has at least one enabled byte.
 
-``make model`` checks these rules with rumur in two models, at the smallest
-sizes at which lines collide. The message model treats a message that a state
-does not expect as an error. The cycle model covers CB, LW, DR and DO with the
-window table, slot map and FIFO and only the stalls and bypasses given here.
+These are the only orders that the drain port promises. Different lines leave
+in close order, but that order depends on addresses, CLOSE_IDLE and drn_ready,
+and the L1D must not rely on it. The two lines pushed in one cycle always have
+different addresses and lie on the same side of every fence, so the order of
+ports A and B cannot be seen at the port.
+
+Ordering models
+---------------
+
+The ordering of lines through the window and the drain is checked by two
+Murphi models in model/ordering, at the smallest sizes at which lines collide.
+``make model`` runs them with rumur (verifier C compiled with -O2 -mcx16, two
+threads, 300 s limit a model). Each run fails on
+an error, an unreached cover, an unproven liveness property or a time-out.
+
+The message model is untimed. It has the commits, the sequencer's beats with
+slot credits and the fence wait, the window's merge, allocation and five close
+causes (full, no later store, eviction, idle and fence), one ordered lane of
+line writes and closes into the line store, the drain FIFO, the read and the
+L1D handshake. A message that the state of its slot, entry or fence does not
+expect is an error. The cycle model takes one rule a core_clk cycle. It has the
+sequencer with the fence stall and the credit rule, the six beat stages from VQ
+to CB, the window in CB (least-recently-written order, idle counts,
+fence-pending flags, ports A and B), the line write register, the slot map, the
+FIFO with its two pushes, the read-data stage, the output register and the skid,
+with drn_ready free in every cycle. It has only the stalls and bypasses given
+in this document.
+
+Both models check:
+
+* data: whenever the block is quiet, the drained memory equals the stores in
+  program order.
+* order: versions of a line drain in program order, and no line drains ahead of
+  a line from before a fence or mixes bytes from both sides of one.
+* ownership: only a free slot is allocated, only an open slot is merged into or
+  closed, only a closed slot is read, no slot is read and written in one cycle,
+  and every line write finds a free slot in CB.
+* deadlock: every line drains (liveness).
+
+Covers, which fail the run when unreached, show a fence with every entry open,
+an idle close beside a full close, a store waiting behind a fence, a second
+version queued behind the first, a line write waiting for a slot, a flush
+riding on a mask read and each close cause.
+
+=================================  =================  =================
+item                               message model      cycle model
+=================================  =================  =================
+line addresses                     3                  3
+bytes a line                       2                  2
+window entries                     2                  2
+slots                              3                  4
+commit beats a stream              3                  3
+drain places                       1                  3
+CLOSE_IDLE                         any open line,     1 or 3 for a run
+                                   any time
+states                             7,489,458          4,667,588
+time (rumur, two threads)          71 to 89 s         119 to 146 s
+=================================  =================  =================
+
+The times are from several runs on a shared machine, and the whole of
+``make model`` takes 3 to 4 minutes.
+
+Stores in the models have one or two registers at offset 0 or 1, with masks
+that clear only element 0, and the lines of a store have consecutive addresses.
+The models leave out next-page beats, the VRF, ECC, poisoning, parity and the
+rotated data, a full commit queue, the freelist, resets, BIST and throughput. A
+change of CLOSE_IDLE in mid-traffic is not modelled. The message model has one
+drain place, frees a slot at its read without delay and checks deadlock as
+quiescence staying reachable. With two entries the window is smaller than the
+six stages from VQ to CB, so a weaker fence stall (until the fence reaches CB
+only) would not fail at this size, and the rule above must stay as written.
+
+Each hazard that the models found is a directed case in tests/cases/ordering,
+run as part of the mixed testbench run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - hazard
+     - rule that prevents it
+     - directed case
+   * - A miss with every entry valid in the cycle in which port A closes the
+       least recently written entry for idleness. The eviction picks the same
+       entry, and one slot is pushed twice.
+     - The miss takes the entry that port A closes, and nothing is evicted
+       (section Eviction). The case needs CLOSE_IDLE of at least WINDOW_LINES.
+     - idle_close_with_eviction
+   * - A later store's write reaches CB while an entry is fence-pending, hits it
+       and merges, so bytes from after the fence drain inside a line from
+       before it.
+     - Beats wait while a fence is from VQ to CB or fence_busy is high
+       (section Fence).
+     - store_behind_fence
+   * - A read one cycle after the push meets the line's own write in LW.
+     - The earliest read is two cycles after the push (section Drain FIFO).
+     - read_after_own_write
+   * - A read allowed with three lines held overwrites a line in the skid when
+       four lines close in consecutive cycles with drn_ready low.
+     - A read issues only while fewer than three places are taken (section
+       Drain places).
+     - drain_stall_burst
+   * - A partial line that a later store keeps open, with no later write,
+       eviction or fence, never drains without the idle close.
+     - The idle close (section Idle close).
+     - idle_close_last_line
+   * - Two fences back to back. The completion of the first releases the beats
+       behind the second, or arrives when nothing waits for it.
+     - The stall covers every fence in flight and every fence-pending entry.
+     - two_fences
 
 Release to the freelist
 -----------------------
 
 A store's registers are released when its last beat passes LW. That is when its
 last line is accepted into the line store, or, for a store that writes no
-line, when its last beat reaches LW. fl_valid is asserted in the next cycle,
+line, when its last beat reaches LW. A vl = 0 store is released in this way
+after its single beat. fl_valid is asserted in the next cycle, two cycles after
+the last beat's CB cycle (cycle ``8 + b`` for a store alone, section Latency),
 so the release comes one cycle after the last line is accepted, against the two
 cycles allowed. Beats pass LW one a cycle in program order, so releases come
 one store a cycle in commit order. Every register of the group is released,
 read or not, and the mask register with a masked store. Fence and next-page
 beats release nothing. The sequencer keeps the ids of up to eight stores in
-flight, which covers a one-beat store in each of the seven stages from VQ to LW
-and one being released.
+flight in a FIFO in store order, which covers a one-beat store in each of the
+seven stages from VQ to LW and one being released.
 
 
 Units
@@ -321,9 +485,9 @@ Units
        byte-enable macro, byte-parity macro
      - 650
    * - vsdb_drain
-     - closed-line FIFO with two pushes a cycle, line address table (64 x 50),
-       read rule, output register and two-line skid
-     - 5,600
+     - closed-line FIFO of 64 entries (slot and line address) with two pushes
+       a cycle, read rule, output register and two-line skid
+     - 5,700
    * - vsdb_return_bus
      - two stages of 601 bits, ungated valid flops, data stages gated by the
        valid that loads them
@@ -338,10 +502,10 @@ Units
      - TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS (jtag_tck)
      - 100
 
-The units add up to about 12,950 flops. A window entry is about 125 bits, so
-eight entries take about 1,000 flops. The drain's address table (3,200 flops)
-and its three landing places of 691 bits (2,073 flops) make up most of its
-5,600. The line write register holds 648 bits (write, allocate, slot, 512 data
+The units add up to about 13,050 flops. A window entry is about 125 bits, so
+eight entries take about 1,000 flops. The drain's FIFO entries of 56 bits
+(3,584 flops) and its three landing places of 691 bits (2,073 flops) make up
+nearly all of its 5,700. The line write register holds 648 bits (write, allocate, slot, 512 data
 bits, 64 enables, 64 parity bits).
 
 Kit cells are used only inside wrappers: vsdb_clock_gate (ICGx1_ASAP7_75t_L),
@@ -350,7 +514,7 @@ macro with its BIST input mux and read and write clock gates). The wrappers'
 macro enables are ANDed with the inverse of scan_en. The behavioural models of
 fakeregfile_64x64 and fakeregfile_32x46 are written for this block, because the
 kit's models do not have the macros' ports. A read and a write of one address
-at one edge is an assertion failure in the models.
+at one edge returns the old data and is an assertion failure in the models.
 
 
 Memories
@@ -486,8 +650,9 @@ The first estimate is 12,300 flops at 0.36 um² (4,430 um²) and 35,000 other
 cells at 0.09 um² (3,150 um²), with 2,650 um² of macros, 10,230 um² in all. At
 53% utilization this needs a core of 19,300 um². At 1.2:1, wide east-west, that
 is 152.2 x 126.8 um, rounded to 153 x 127 um (19,430 um², 52.6% utilized). The
-unit estimates above add 650 flops of AXI, BIST and TAP logic that the first
-estimate leaves out. With them the core would be 19,700 um² (154 x 128 um). The
+unit estimates above come to 750 flops more, mostly the AXI, BIST and TAP logic
+that the first estimate leaves out. With them the core would be 19,800 um²
+(154 x 129 um). The
 first synthesis replaces these figures, and the outline is fixed from it at
 RTL freeze.
 
@@ -503,8 +668,8 @@ and one against the south, with their pins facing west and a 9 um channel in
 front of each pin face. A row takes 5 x (8.36 + 9) = 86.8 um. It is placed from
 33% to 90% of the width, which is 50.5 to 137.7 um on a 153 um core, a span of
 87.2 um, leaving 0.4 um. The middle band between the rows is 127 - 2 x 28 =
-71 um high and holds the window, the line write register, the drain FIFO and
-the address table. The strip east of the rows is 15.3 um wide and holds the
+71 um high and holds the window, the line write register and the drain FIFO.
+The strip east of the rows is 15.3 um wide and holds the
 drain output and skid registers beside the 692 drain pins.
 
 The return-bus pins span the same x range as the macro rows, 50.5 to 137.7 um,
@@ -562,8 +727,8 @@ Scan
 
 Every flop is on scan. Scan uses SDFH flops, which have only a QN output, so
 chains invert. There are 16 chains, balanced in length within 10% and stitched
-by location. With about 12,950 flops a chain is about 810 flops long, which
-takes about 8.1 us to load at the 100 MHz shift clock. A chain passes from the
+by location. With about 13,050 flops a chain is about 815 flops long, which
+takes about 8.2 us to load at the 100 MHz shift clock. A chain passes from the
 jtag_tck domain to the core_clk domain only behind a lockup latch. scan_in and
 scan_out are ports of the RTL, and scan_out is tied to 0 there until scan
 insertion drives it from the chain ends.
@@ -581,10 +746,12 @@ BIST
 vsdb_mbist runs March C- on all 13 macros in parallel:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). It writes
 all-zero and all-one words under a full write mask over addresses 0 to 63, and
-the 32-entry macros take part only at addresses 0 to 31. Because a read and a
-write of one address are never issued together, each cycle reads address ``a``
-and writes the address read in the cycle before, so an element takes 65 cycles
-and the run 6 x 65 = 390 cycles, 0.39 us at 1.0 GHz.
+the 32-entry macros take part only at addresses 0 to 31, where address bit 5
+gates their enables. Because a read and a write of one address are never issued
+together, each cycle reads address ``a`` and writes the address read in the
+cycle before, so an element takes 65 cycles and a run 6 x 65 + 1 = 391 cycles,
+0.39 us at 1.0 GHz. The running flag is bist_active, the select of the macros'
+BIST input mux.
 
 A run is started through the TAP (MBIST_CTRL) and is accepted only while
 test_mode is 1 and no run is in progress. Its running, done and 13 fail flags
@@ -623,8 +790,8 @@ return-bus data stages load only with a valid.
 
 At least 92% of flops must sit behind a clock gate. The flops outside every gate
 are those of vsdb_mbist (about 150), the TAP (about 100), the synchronizers
-(34), the two return-bus valids and a few activity flops, about 290 of 12,950
-or 2.2%. The limit allows 8%, about 1,030 flops.
+(34), the two return-bus valids and a few activity flops, about 290 of 13,050
+or 2.2%. The limit allows 8%, about 1,040 flops.
 
 IR drop
 -------
@@ -705,7 +872,11 @@ partial power                40% of full load
 clock gating                 92% of flops behind a gate           about 97.8%
 static IR drop               3% at 1.25 x full load, per rail     2.4% at full load
 SLVT                         35% of cells
-scan                         16 chains within 10%                 about 810 flops a chain
+scan                         16 chains within 10%                 about 815 flops a chain
 outline                      1.2:1 at 53%                         153 x 127 um
 cells                                                             48,000 placed (estimate)
 ===========================  ===================================  ==========================
+
+The latency plan holds for every store whose first line has an enabled byte. A
+masked store whose first two or more lines are masked off misses the limit
+(section Latency).
