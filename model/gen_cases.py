@@ -78,7 +78,7 @@ MASK_LANE_FIRST_OFF = 122
 MASK_LEADING_OFF = 123
 
 # window entries as built; the merge test below needs at least eight
-WINDOW_LINES = 8
+WINDOW_LINES = 4
 
 OPS_MAX = 4096
 IMAGE_MAX = 2048
@@ -1099,8 +1099,9 @@ def idle_close_last_line(case, base):
 
 
 def idle_close_with_eviction(case, base):
-    # the collision needs CLOSE_IDLE near WINDOW_LINES, which is planned at 8
-    for close_idle, stall in [(7, 0), (8, 0), (9, 0), (10, 0), (8, 40)]:
+    # the collision needs CLOSE_IDLE near WINDOW_LINES
+    window = WINDOW_LINES
+    for close_idle, stall in [(window - 1, 0), (window, 0), (window + 1, 0), (window + 2, 0), (window, 40)]:
         case.axi_write(ADDR_CTRL, close_idle)
         case.ready(NEVER if stall else ALWAYS)
         case.begin_segment()

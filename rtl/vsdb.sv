@@ -1,7 +1,7 @@
 module vsdb
   import vsdb_pkg::*;
 #(
-  parameter int WINDOW_LINES = 8
+  parameter int WINDOW_LINES = 4
 ) (
   input  logic                            core_clk,
   input  logic                            core_rst_n,

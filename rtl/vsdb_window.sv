@@ -338,8 +338,8 @@ module vsdb_window
   end
 
   // slot free map
-  // the lowest free slot is held in alloc_slot a cycle ahead; a slot freed by the drain can be
-  // taken from the next cycle on
+  // the lowest free slot is held in alloc_slot a cycle ahead, so a slot freed by the drain can
+  // be taken from the next cycle on
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       alloc_mask[s] = alloc_slot == SLOT_W'(s);
