@@ -445,16 +445,23 @@ disabled byte, drn_data is zero and drn_par is 0. drn_be is never all zero.
 drn_addr, drn_data, drn_be and drn_par are undefined after a core reset until
 the first line is offered, and are meaningful only while drn_valid is high.
 
-The port guarantees two orders. Versions of one line leave in program order,
-and every line holding bytes of a store committed before a fence leaves before
-any line holding bytes of a store committed after it. No other order is
-promised. Different lines leave in the order in which they close (vsdb
-specification, section Line ordering), which depends on the addresses,
-CLOSE_IDLE and drn_ready, and the L1D must not rely on it. For a store alone on
-an idle block, drn_valid first rises in cycle ``11 + m + k`` after its commit
-handshake in cycle 0, where ``m`` is 1 for a masked store and ``k`` is the
-number of its leading lines with no enabled byte (vsdb specification, section
-Latency).
+The port guarantees the L1D two orders. Versions of one line leave in program
+order, and every line holding bytes of a store committed before a fence leaves
+before any line holding bytes of a store committed after it. The L1D must not
+rely on any other order. Different lines leave in the order in which they close
+(vsdb specification, section Line ordering), which depends on the addresses,
+CLOSE_IDLE and drn_ready. For a store alone on an idle block, drn_valid first
+rises in cycle ``11 + m + k`` after its commit handshake in cycle 0, where ``m``
+is 1 for a masked store and ``k`` is the number of its leading lines with no
+enabled byte (vsdb specification, section Latency).
+
+Idle and fence closes follow a fixed rule that a testbench may check. They
+close one line a cycle, least recently written first, where a merge into an
+open line counts as a write, and the lines leave the port in that order. For
+example, with CLOSE_IDLE at 15, partial lines A, B, C and D are written in that
+order, A is written again without filling it, and a fence follows while a later
+store is in the block. The four lines then leave in the order B, C, D, A,
+whatever drn_ready does, and the later store's line leaves after them.
 
 
 Freelist port

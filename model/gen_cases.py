@@ -881,8 +881,80 @@ def run_drain(data):
     case.ready(PERCENT, 50)
     for _ in range(40):
         random_store(case, base, 1, crossing=0.1, gap=rng.choice([0, 0, 0, 1, 5]))
+    case.wait_empty()
+
+    close_order(case, region(rng, 1))
+    slot_pairs(case, region(rng, 4))
     case.end()
     return case
+
+
+# fence closes and evictions pick the least recently written entry, and a merge is a write
+def close_order(case, base):
+    line = base // LINE_BYTES
+    case.lrb(PERIOD, 3)
+    case.axi_write(ADDR_CTRL, 15)
+    for ready, release in (((ALWAYS, 0, 0), 0), ((NEVER, 0, 0), 30), ((TOGGLE, 0, 0), 0)):
+        for merges in ([0], [1, 0], [2, 0, 3]):
+            case.ready(*ready)
+            case.begin_segment()
+            first = [e8(case, base, i, 0, 0, 16) for i in range(4)]
+            again = {i: e8(case, base, i, 16 + 8 * k, 0, 8) for k, i in enumerate(merges)}
+            case.fence()
+            behind = e8(case, base, 9, 0, 0, 8)
+            if release:
+                case.wait(release)
+                case.ready(ALWAYS)
+            order = [i for i in range(4) if i not in again] + merges
+            versions = []
+            for epoch, i in enumerate(order):
+                writes = [case.line(first[i], line + i)]
+                if i in again:
+                    writes.append(case.line(again[i], line + i))
+                versions.append((epoch, writes))
+            versions.append((4, [case.line(behind, line + 9)]))
+            case.end_segment(versions)
+
+        # every entry open, line 0 merged, so a new line evicts line 1 and a later write to line 0 merges
+        lines = WINDOW_LINES
+        case.ready(*ready)
+        case.begin_segment()
+        first = [e8(case, base, i, 0, 0, 16) for i in range(lines)]
+        second = e8(case, base, 0, 16, 0, 8)
+        incoming = e8(case, base, lines, 0, 0, 16)
+        third = e8(case, base, 0, 32, 0, 8)
+        case.fence()
+        behind = e8(case, base, lines + 5, 0, 0, 8)
+        if release:
+            case.wait(release)
+            case.ready(ALWAYS)
+        versions = [(i - 1, [case.line(first[i], line + i)]) for i in range(1, lines)]
+        versions += [(lines - 1, [case.line(incoming, line + lines)]),
+                     (lines, [case.line(first[0], line), case.line(second, line), case.line(third, line)]),
+                     (lines + 1, [case.line(behind, line + lines + 5)])]
+        case.end_segment(versions)
+    case.axi_write(ADDR_CTRL, 4)
+    case.ready(ALWAYS)
+
+
+# slots freed in pairs in slot order while later lines wait for them, so that the lowest free slot
+# besides the one being taken lies in the top group while higher slots still hold closed lines
+def slot_pairs(case, base):
+    case.lrb(PERCENT, 25)
+    for single in (0, 1):
+        case.ready(NEVER)
+        case.begin_segment()
+        stores = [case.store(base + 512 * i, 0, 512, 3) for i in range(18)]
+        case.wait(120)
+        if single:
+            case.ready(BURST, 1, 40)
+            case.wait(6)
+        case.ready(BURST, 2, 10)
+        versions = []
+        for store in stores:
+            versions += [(0, [x]) for x in case.writes[store.index]]
+        case.end_segment(versions)
+    case.ready(ALWAYS)
 
 
 def run_registers(data):
