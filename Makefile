@@ -2,15 +2,17 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 SIGNOFF := signoff run signoff/vsdb.toml
 
+.DEFAULT_GOAL := all
+
 include flow/flow.mk
 
-.PHONY: all ci bench mutants early cases model doc signoff clean
+.PHONY: all ci bench mutants early cases model doc signoff clean picture
 
 all: place
 
 # bench, mutants and the placed design, as CI runs them
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check_placed
 	$(SIGNOFF) --early $(VSDB_RESULTS)/3_place.odb
@@ -19,7 +21,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants
 
 early: place
 	$(SIGNOFF) --early $(VSDB_RESULTS)/3_place.odb
@@ -41,3 +43,7 @@ signoff:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# layout picture for the README, coloured by unit
+picture: place
+	openroad -python -no_init flow/picture.py $(VSDB_RESULTS)/3_place.odb runs/placed.png

@@ -26,3 +26,15 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flop swap and chain stitching run in the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the axi_clk or jtag_tck flops to the core_clk flops"

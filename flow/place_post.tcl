@@ -1,0 +1,2 @@
+# repair and port buffers join the supply nets
+global_connect
