@@ -7,7 +7,7 @@ it step by step and its budgets were recomputed, and only faults that could be
 shown with a failing case were kept. A second reading of the plan found six
 more (R10 to R15). Each fault held for the plan as it then stood, and the
 specification carries every fix. The last column names the testbench run, model
-or flow run that covers each case. None of them has been run yet.
+or flow run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ or flow run that covers each case. None of them has been run yet.
      - high
      - Three landing places (output register and a two-line skid). A read
        issues only when the lines held plus the reads in flight leave a place.
-     - throughput, drain (not run yet)
+     - bench runs throughput and drain
    * - R2
      - An unaligned unmasked LMUL-1 store alone on the block. Its partial line
        waited for an idle close, so drn_valid rose after the limit of 13 cycles.
@@ -35,7 +35,7 @@ or flow run that covers each case. None of them has been run yet.
      - Each line of a store is written once and closes with that write when it
        is full or no later store is in the block. CLOSE_IDLE applies only while
        stores follow. Latency is 11 unmasked and 12 masked.
-     - latency (not run yet)
+     - bench run latency
    * - R3
      - An unaligned unmasked LMUL-8 store at offset 8 with CLOSE_IDLE at 4.
        Line 0 went idle in the cycle in which line 4 closed full, and both
@@ -47,7 +47,7 @@ or flow run that covers each case. None of them has been run yet.
        closes with its own write takes no window entry. The FIFO takes the
        beat's own close and one idle or fence close a cycle, oldest first, and
        further closes wait, still open.
-     - make model (cycle model), drain (not run yet)
+     - make model (cycle model), bench run drain
    * - R4
      - An e8 LMUL-8 store with vl = 512 at page offset 0xF00. Its lines 4 to 7
        belong to another physical page, but each line address was the previous
@@ -56,7 +56,7 @@ or flow run that covers each case. None of them has been run yet.
      - A crossing store is committed as two beats. The second has
        cmt_next_page set and carries the next physical page, and the sequencer
        switches pages at the boundary.
-     - page (not run yet)
+     - bench run pagecross
    * - R5
      - BIST started through the TAP in bist mode with no store traffic. The
        macro clocks hung below block gates enabled only by traffic, so no macro
@@ -64,7 +64,7 @@ or flow run that covers each case. None of them has been run yet.
      - high
      - Every block gate above a macro or vsdb_mbist is also enabled while BIST
        runs, and each macro's own gate takes its enable after the BIST mux.
-     - bist, on RTL and on the final netlist (not run yet)
+     - bench run bist on the RTL; on the final netlist not run yet
    * - R6
      - Return-bus valid in cycles t and t + 4 only. A block gate enabled by
        lrb_in_valid kept the second stage from loading, so the beat left in
@@ -72,7 +72,7 @@ or flow run that covers each case. None of them has been run yet.
      - medium
      - No block gate over the return bus. The valid flops are ungated, and each
        data stage is gated by the valid that loads it.
-     - return_bus (not run yet)
+     - bench runs workload, partial and idle (sparse, bursty and every-cycle valid)
    * - R7
      - Line-macro rows from 40% to 90% of a 153 um core span 76.5 um, but five
        8.36 um macros with 9 um channels need 86.8 um. The last macro ran into
@@ -80,7 +80,7 @@ or flow run that covers each case. None of them has been run yet.
      - medium
      - Rows from 33% to 90% of the width (87.2 um), with the return-bus pins
        moved to the same span.
-     - trial placement (not run yet)
+     - placement run place-06 (flow/check_placed.py: macros, channels, pin sides)
    * - R8
      - M6 and M8 are both horizontal in ASAP7, and the grid had no M7 straps to
        join them. A sheet model of the nine-bump checkerboard with 29.5 mW of
@@ -90,7 +90,7 @@ or flow run that covers each case. None of them has been run yet.
      - M7 straps join M6 to M8. The M5 to M9 straps are sized from a drop budget
        per layer for this bump map, each macro row reaches bumps of both rails,
        and the drop is estimated at placement before routing.
-     - IR estimate at placement (not run yet)
+     - IR estimate at placement in run place-06 (VDD 1.46%, VSS 1.83%); signoff's ir on the routed block not run yet
    * - R9
      - axi_aclken with 800 ps of input delay. The AXI gate samples it at every
        core_clk edge, which left about 125 ps after gate setup and uncertainty,
@@ -99,7 +99,7 @@ or flow run that covers each case. None of them has been run yet.
      - medium
      - axi_aclken is a core_clk input with 400 ps (40%), and the AXI gate is
        placed beside the AXI registers.
-     - signoff early (not run yet)
+     - signoff early on the placed database of run place-06 (sdc, constrained)
    * - R10
      - A store behind a fence with lines open. The fence closes left one a cycle
        through one FIFO port while a later full line closed at once through the
@@ -108,7 +108,7 @@ or flow run that covers each case. None of them has been run yet.
      - high
      - Beats after a fence wait at the sequencer until every line that the
        fence marked has been pushed.
-     - make model (message and cycle models), drain (not run yet)
+     - make model (message and cycle models), bench run mixed (store behind a fence)
    * - R11
      - A crossing store whose bytes past the boundary are all masked off. With
        crossing decided from the mask on one side and from address and vl on
@@ -116,7 +116,7 @@ or flow run that covers each case. None of them has been run yet.
        next-page beat follows, and the queue hung.
      - high
      - Crossing is decided from address, vl and element width only.
-     - page (not run yet)
+     - bench run pagecross (crossing stores with the bytes past the boundary masked off)
    * - R12
      - The event that releases a store's registers to rename was not defined,
        so ids could return while their reads were in flight, or later than the
@@ -124,7 +124,7 @@ or flow run that covers each case. None of them has been run yet.
      - medium
      - A store is released when its last beat passes LW, with fl_valid in the
        next cycle.
-     - latency, workload (not run yet)
+     - bench runs latency and workload (release cycle and ids)
    * - R13
      - axi_aclken read as high while the AXI clock is high. The gate then passes
        the core edges between the AXI rising edges, and axi_clk runs half an
@@ -133,14 +133,14 @@ or flow run that covers each case. None of them has been run yet.
      - axi_aclken is high in the core cycle before each rising edge of the
        AXI clock. The testbench drives its AXI master from its own clock with
        that phase.
-     - axi (not run yet)
+     - bench run registers (AXI master on its own 500 MHz clock)
    * - R14
      - A double-bit error in a lane of a mask register. The mask bits were used
        as read, so bytes were written or left out wrongly with good parity.
      - high
      - Every element of a failed mask lane has its bytes enabled and their
        parity inverted.
-     - ecc (not run yet)
+     - bench run ecc
    * - R15
      - Scan capture uses the functional leg of the BIST mux, because its select
        is a flop of vsdb_mbist and not test_mode. No scan flop observes the

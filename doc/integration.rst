@@ -7,11 +7,13 @@ server die. It takes committed stores from the ROB and register data from the
 VRF on its west edge, returns register ids to rename on the same edge, sends
 lines to the L1D on its east edge and passes the load unit's return bus from its
 south edge to its north edge. Its control registers are on an AXI4-Lite port on
-the south edge, and its JTAG and scan ports are on the north edge. The planned
-outline is 153 x 127 um, wide east-west, and it is fixed at RTL freeze.
+the south edge, and its JTAG and scan ports are on the north edge. The die is
+158.166 x 132.300 um, wide east-west, around a core of 156.006 x 130.140 um,
+and it is fixed at RTL freeze.
 
-No view of the block has been built yet. The figures below are the
-specification's plan, and none of them has been measured.
+The outline, pin positions, scan chains and IR figures below are from the first
+placement (run place-06 in runs/). No view of the block has been built yet, and
+no figure has been measured on a routed design.
 
 
 Clocks
@@ -37,11 +39,14 @@ with the SoC's AXI registers launching and capturing at those shared edges.
 axi_aclken has 400 ps of input delay on core_clk. A phase the other way round
 (high while the AXI clock is high) would put axi_clk half an AXI period late.
 
-In the delivered SDC, axi_clk is a generated clock on the gate output with a
-2.0 ns period, and paths between it and core_clk are timed as synchronous
-paths. jtag_tck is asynchronous to both, and the block crosses it only through
-its own synchronizers. jtag_tck may be stopped in functional operation, and
-the idle power figure assumes that it is.
+In the delivered SDC, axi_clk is a generated clock at u_axi_gate.u_icg/GCLK
+with port core_clk as its source and edges 1, 2 and 5 of core_clk, so it has a
+2.0 ns period, and paths between it and core_clk are timed as synchronous paths.
+jtag_tck is asynchronous to both, and the block crosses it only through its own
+synchronizers. In func and bist the crossings between jtag_tck and core_clk are
+bounded at 1,000 ps without clock latency and have no hold check. jtag_tck may
+be stopped in functional operation, and the idle power figure assumes that it
+is.
 
 
 Resets
@@ -82,8 +87,8 @@ to Run-Test/Idle.
 Ports
 =====
 
-Every port is assumed to be driven by BUFx4_ASAP7_75t_L and to drive 10 fF.
-The budget is the delay that the SoC side takes, against the clock named.
+Inputs are assumed to be driven by BUFx4_ASAP7_75t_L, and outputs to drive
+10 fF. The budget is the delay that the SoC side takes, against the clock named.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +150,21 @@ The budget is the delay that the SoC side takes, against the clock named.
      - shift clock
      - 4 ns (40% of 10 ns)
 
-The edges carry 798 pins on the west, 692 on the east, 710 on the south and 640
-on the north. The return-bus pins on both the south and the north edge span x =
-50.5 to 137.7 um from the west corner (33% to 90% of the width). The load
-unit's bus must arrive and continue in that span.
+The pins are placed as follows, with x measured from the west die edge:
+
+=====  ========  =====  ======  ====================================================
+edge   length    pins   layers  position
+=====  ========  =====  ======  ====================================================
+west   132.3 um  798    M4, M6  core_clk, core_rst_n, commit, VRF read, freelist
+east   132.3 um  692    M4, M6  drain
+south  158.2 um  710    M5, M7  AXI4-Lite and axi_aclken west of x = 61.6 um, return
+                                bus in from x = 61.6 to 139.4 um
+north  158.2 um  640    M5, M7  return bus out from x = 61.6 to 139.4 um, JTAG and
+                                test east of x = 139.4 um
+=====  ========  =====  ======  ====================================================
+
+The return-bus span is that of the macro rows. The load unit's bus must arrive
+and continue in it.
 
 The neighbours must meet these protocol rules, which the block does not check:
 
@@ -172,18 +188,21 @@ Test
 mode   test_mode  scan_en  clocks
 =====  =========  =======  ================================================
 func   0          0        core_clk 1.0 ns, axi_clk 2.0 ns, jtag_tck 20 ns
-shift  1          1        core_clk and jtag_tck at 10 ns
+shift  1          1        core_clk and jtag_tck at 10 ns, in phase
 bist   1          0        as in func
 =====  =========  =======  ================================================
 
-test_mode is static. Every flop is on one of 16 scan chains, balanced in length
-within 10%, with inputs scan_in[15:0] and outputs scan_out[15:0]. A chain is
-about 815 flops long in the plan, about 8.2 us to load at 100 MHz. The chains
-use SDFH flops, which shift through QN, and the chain description delivered
-with the netlist gives each chain's order, length and inversion. scan_en forces
-every clock gate on except the macros' own, so axi_clk follows core_clk in
-shift whatever axi_aclken does, and the macros are not clocked. A chain crosses
-from jtag_tck to core_clk flops only behind a lockup latch. Capture runs with
+test_mode is static. Every flop is on one of 16 scan chains, with inputs
+scan_in[15:0] and outputs scan_out[15:0]. The chains are 822 to 823 flops long
+and take about 8.2 us to load at 100 MHz. The tester must drive core_clk and
+jtag_tck in phase in shift, because the SDC times the chains as one synchronous
+system. The chains use SDFH flops and one SDFL flop, which shift through QN, so
+the data inverts at each flop. The chain description delivered with the netlist
+gives the chain, position, clock and edge of every flop. The chains take the
+axi_clk flops first, then the jtag_tck flops and then the core_clk flops, and a
+lockup latch sits wherever a chain passes to another clock. scan_en forces every
+clock gate on except the macros' own, so axi_clk follows core_clk in shift
+whatever axi_aclken does, and the macros are not clocked. Capture runs with
 test_mode at 1 and scan_en at 0.
 
 The 13 SRAM macros are not on scan. They are tested by March C- BIST, which is
@@ -196,11 +215,13 @@ neither scan nor BIST.
 Power and IR
 ============
 
-The block's grid uses M1, M2 and M5 to M9, and signals stay on M1 to M7. Its M9
-straps are joined to VDD and VSS bumps that alternate in a checkerboard on a
-50 um pitch, offset 25 um from the block's corner, which gives nine bumps over
-a 153 x 127 um block. The chip's bump array must put bumps of the matching rail
-at those points over every instance.
+The block's grid uses M1, M2 and M5 to M9, and signals are routed on M2 to M7.
+Its supply pins are the M9 straps, 1.6 um wide every 4.40 um. They are joined to
+VDD and VSS bumps of 16 um that alternate in a checkerboard on a 50 um pitch,
+with a VDD bump at (25, 25) um from the block's south-west corner. This gives
+five VDD and four VSS bumps over the block, at x = 25, 75 and 125 um and
+y = 25, 75 and 125 um. The chip's bump array must put bumps of the matching
+rail at those points over every instance.
 
 The block's static IR drop limit is 3% per rail at 1.25 times full-load power,
 which is 2.4% at full load. It is measured from the block's bumps, which the
@@ -209,6 +230,11 @@ the chip's IR limit is shared between the levels, and the package and chip grid
 up to the bumps must fit in what the chip allows beyond the block's share. The
 IR analysis counts 2.5 mW for each 64x64 macro and 1.5 mW for each 32x46 macro,
 29.5 mW in all.
+
+The estimate on the placed design, with 15 mW of cell power spread over the
+cells by area, gives a worst drop of 1.46% on VDD and 1.83% on VSS at full load.
+These figures are estimates, because the cell power is not taken from activity
+and the macro views are typical only.
 
 
 Views

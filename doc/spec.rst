@@ -33,11 +33,19 @@ clocks                        core_clk (port, 1.0 ns), axi_clk (generated at the
 modes                         func, shift, bist
 corners                       SS at 0.63 V and 100 C (setup and hold), TT (power and
                               IR), FF (hold)
-sizing parameter              WINDOW_LINES, 4 to 16, planned 8
+sizing parameter              WINDOW_LINES, 4 to 16, set to 4
 ============================  ==========================================================
 
 WINDOW_LINES sets the number of open-line window entries. It changes the merge
-rate and not the throughput, and its value is chosen after the first synthesis.
+rate and not the throughput. It is set to 4 after the first synthesis, for two
+reasons. With one line write a cycle, an entry that has not been written for
+CLOSE_IDLE cycles closes, so no more than CLOSE_IDLE entries are ever open, and
+at the reset value of 4 a larger window adds no merging. It also gives the cell
+count nearest the planned 48,000: 50,804 synthesized cells at 4 lines against
+53,409 at 8 (the window itself is 589 flops at 4, 1,115 at 8 and 2,215 at 16).
+The design stays about 6% above the plan at synthesis and about 19% above it
+once taps, port buffers and repair buffers are placed (56,982 instances), with
+no function cut. The runs are recorded in runs/.
 
 
 Pipeline
@@ -505,8 +513,22 @@ Units
 The units add up to about 13,050 flops. A window entry is about 125 bits, so
 eight entries take about 1,000 flops. The drain's FIFO entries of 56 bits
 (3,584 flops) and its three landing places of 691 bits (2,073 flops) make up
-nearly all of its 5,700. The line write register holds 648 bits (write, allocate, slot, 512 data
-bits, 64 enables, 64 parity bits).
+nearly all of its 5,700. The line write register holds 648 bits (write,
+allocate, slot, 512 data bits, 64 enables, 64 parity bits).
+
+The synthesized netlist of the first placement (run place-06 in runs/), with a
+four-line window, contains:
+
+==============================================================  ======
+cells                                                           count
+==============================================================  ======
+flops (one of them on the falling edge)                         13,165
+clock gates                                                     144
+other logic cells, ties and buffers included                    37,482
+macros                                                          13
+synthesized cells in all                                        50,804
+placed instances, with taps, end caps, port and repair buffers  56,982
+==============================================================  ======
 
 Kit cells are used only inside wrappers: vsdb_clock_gate (ICGx1_ASAP7_75t_L),
 vsdb_sync (two flops a bit, no reset), vsdb_sram_64x64 and vsdb_sram_32x46 (the
@@ -629,8 +651,8 @@ Modes
 mode   test_mode  scan_en  clocks and macros
 =====  =========  =======  ===================================================================
 func   0          0        core_clk 1.0 ns, axi_clk 2.0 ns, jtag_tck 20 ns
-shift  1          1        core_clk and jtag_tck at 10 ns, every clock gate outside the
-                           macro wrappers forced on, every macro enable held low
+shift  1          1        core_clk and jtag_tck at 10 ns in phase, every clock gate outside
+                           the macro wrappers forced on, every macro enable held low
 bist   1          0        clocks as in func, macro inputs from vsdb_mbist while BIST runs
 =====  =========  =======  ===================================================================
 
@@ -646,56 +668,89 @@ Floorplan
 Outline
 -------
 
-The first estimate is 12,300 flops at 0.36 um² (4,430 um²) and 35,000 other
-cells at 0.09 um² (3,150 um²), with 2,650 um² of macros, 10,230 um² in all. At
-53% utilization this needs a core of 19,300 um². At 1.2:1, wide east-west, that
-is 152.2 x 126.8 um, rounded to 153 x 127 um (19,430 um², 52.6% utilized). The
-unit estimates above come to 750 flops more, mostly the AXI, BIST and TAP logic
-that the first estimate leaves out. With them the core would be 19,800 um²
-(154 x 129 um). The
-first synthesis replaces these figures, and the outline is fixed from it at
-RTL freeze.
+The outline is sized from the synthesized netlist at 53% utilization, with
+every flop counted at the area of its scan twin, because the scan flops replace
+the plain ones only after floorplanning (section Scan). The 1.2:1 ratio applies
+to the core, which is rounded up to whole sites and rows. A margin of 1.08 um on
+every side gives the die. The first estimate was 12,300 flops at 0.36 um²
+(4,430 um²) and 35,000 other cells at 0.09 um² (3,150 um²), with 2,650 um² of
+macros. The implemented figures are from the first placement (run place-06 in
+runs/):
+
+===========  ==============  ===================================================
+item         plan            first placement
+===========  ==============  ===================================================
+cell area    7,580 um²       8,097 um², scan flops included
+macro area   2,650 um²       2,647 um²
+core         153 x 127 um    156.006 x 130.140 um (1.199:1)
+die                          158.166 x 132.300 um (1.196:1)
+utilization  52.6%           52.9% at floorplan, 54.4% placed
+===========  ==============  ===================================================
+
+The outline is fixed from the netlist at RTL freeze.
 
 Placement
 ---------
 
 Data flows west to east. The commit queue, sequencer, VRF capture, ECC and align
-stages sit in the west third, with the three queue macros in the north-west
-corner against the north edge.
+stages sit in the west third. The three queue macros stand against the north
+core edge, each behind its own 9 um channel.
 
-The ten line macros stand in two rows of five, one against the north core edge
-and one against the south, with their pins facing west and a 9 um channel in
-front of each pin face. A row takes 5 x (8.36 + 9) = 86.8 um. It is placed from
-33% to 90% of the width, which is 50.5 to 137.7 um on a 153 um core, a span of
-87.2 um, leaving 0.4 um. The middle band between the rows is 127 - 2 x 28 =
-71 um high and holds the window, the line write register and the drain FIFO.
-The strip east of the rows is 15.3 um wide and holds the
-drain output and skid registers beside the 692 drain pins.
+The ten line macros stand in two rows of five, one against the south core edge
+and one against the north. Every macro is unrotated, with its pins facing west
+and a 2 um halo. A 9 um channel in front of each pin face is kept free of placed
+cells by a soft blockage, so repair buffers can still go there. A row starts
+with the channel of its first macro at 33% of the core width (x = 52.6 um) and
+takes 5 x (9 + 8.36) = 86.8 um, so it ends at 88.6% of the width. The rows must end within 90% of the width, which
+needs a core at least 152.3 um wide. The north row sits one M4 track below the
+north core edge, because placing a macro moves its pins onto M4 tracks.
 
-The return-bus pins span the same x range as the macro rows, 50.5 to 137.7 um,
+The macros are placed west to east, with x measured from the west die edge:
+
+=====  ===============================================  ==================================
+row    macros                                           west face at x (um)
+=====  ===============================================  ==================================
+south  u_line_store.u_be, u_data0 to u_data3            61.56, 78.92, 96.28, 113.64, 131.00
+north  u_line_store.u_data4 to u_data7, u_par           61.56, 78.92, 96.28, 113.64, 131.00
+queue  u_commit_queue.g_macro[0] to g_macro[2]          10.08, 25.16, 40.24
+=====  ===============================================  ==================================
+
+The middle band between the rows is about 130.1 - 2 x 28 = 74 um high and holds
+the window, the line write register and the drain FIFO. The strip east of the
+rows is about 17.7 um wide and holds the drain output and skid registers beside
+the 692 drain pins.
+
+The return-bus pins are held to the x span of the macro rows, 61.6 to 139.4 um,
 on the south edge (in) and the north edge (out). The bus crosses the macro rows
 on M5 and M7 over the macros, which block M1 to M4 only. The first stage sits in
 the lower half of the middle band and the second in the upper half. The
-576-bit datapath crosses the bus on M4 and M6. In the 87.2 um span M5 has about
-1,800 tracks and M7 about 1,360, so the 601 wires split evenly take about 17%
-and 22% of them before the power straps.
+576-bit datapath crosses the bus on M4 and M6. In the 77.8 um span M5 has about
+1,620 tracks and M7 about 1,215, so the 601 wires split evenly take about 19%
+and 25% of them before the power straps.
 
 Pins
 ----
 
-=====  ======  ==================================================  =====
-edge   length  interfaces                                          pins
-=====  ======  ==================================================  =====
-west   127 um  core_clk, core_rst_n, commit, VRF read, freelist    798
-east   127 um  drain                                               692
-south  153 um  return bus in, AXI4-Lite and axi_aclken             710
-north  153 um  return bus out, JTAG, test                          640
-=====  ======  ==================================================  =====
+Pins on the west and east edges use M4 and M6, and pins on the south and north
+edges use M5 and M7.
+
+=====  ========  ===================================================  =====
+edge   length    interfaces                                           pins
+=====  ========  ===================================================  =====
+west   132.3 um  core_clk, core_rst_n, commit, VRF read, freelist     798
+east   132.3 um  drain                                                692
+south  158.2 um  AXI4-Lite and axi_aclken west of the macro rows,     710
+                 return bus in from x = 61.6 to 139.4 um
+north  158.2 um  return bus out from x = 61.6 to 139.4 um, JTAG,      640
+                 scan_in, scan_out, scan_en and test_mode east of
+                 the macro rows
+=====  ========  ===================================================  =====
 
 Layers
 ------
 
-Signals use M1 to M7. M8 and M9 carry power only.
+Signals may use M1 to M7, and the router uses M2 to M7. M8 and M9 carry power
+only.
 
 
 Clock tree
@@ -705,14 +760,26 @@ Clock gating has two levels. Block gates near the root gate the pipeline (from
 the commit input to LW and the window) and the drain. The AXI gate is the
 third block gate. It is placed beside the AXI registers at the south edge and
 not near the root, so that the path from the axi_aclken pin to its enable stays
-short. Register-group gates come from the RTL's load enables.
+short. Register-group gates come from the RTL's load enables. Synthesis adds
+one (ICGx1_ASAP7_75t_L) for every group of four or more flops that share an
+enable. The netlist of the first placement (run place-06 in runs/) has these
+clock gates:
 
-Every block gate above a macro or above vsdb_mbist is also enabled while BIST
-runs, and each macro's own read and write gates take their enables after the
-BIST input mux, so the macros are clocked in bist mode. vsdb_mbist, the
-synchronizers, the return-bus valid flops and a few activity flops run on the
-ungated core_clk. The return bus has no block gate, because its stages must
-move in every cycle in which a valid is in them.
+========================================================  =====
+gate                                                      count
+========================================================  =====
+block gates (pipeline, drain, AXI)                        3
+macro port gates (a read and a write gate on each macro)  26
+register-group gates                                      115
+all                                                       144
+========================================================  =====
+
+Every block gate above a macro is also enabled while BIST runs, and each
+macro's own read and write gates take their enables after the BIST input mux,
+so the macros are clocked in bist mode. vsdb_mbist, the synchronizers and a few
+activity flops have no block gate, so they are clocked whenever core_clk runs. Neither has the
+return bus, its valid flops included, because its stages must move in every
+cycle in which a valid is in them.
 
 The macro clock pins are balanced against the registers that drive them so
 that the macros' 50 ps input hold is met by clock arrival, to avoid hold buffers
@@ -725,20 +792,35 @@ Scan and BIST
 Scan
 ----
 
-Every flop is on scan. Scan uses SDFH flops, which have only a QN output, so
-chains invert. There are 16 chains, balanced in length within 10% and stitched
-by location. With about 13,050 flops a chain is about 815 flops long, which
-takes about 8.2 us to load at the 100 MHz shift clock. A chain passes from the
-jtag_tck domain to the core_clk domain only behind a lockup latch. scan_in and
-scan_out are ports of the RTL, and scan_out is tied to 0 there until scan
-insertion drives it from the chain ends.
+Every flop is on scan. After floorplanning, each flop is replaced by the scan
+flop of the same drive under its own name, SDFH for rising-edge flops and SDFL
+for the one falling-edge flop (u_tap.tdo). These have only a QN output, and QN
+drives the next SI, so the data inverts at each flop.
 
-In shift, scan_en forces every clock gate outside the macro wrappers on through
-its test enable. The macros' own read and write gates have their test enable
-tied off and take only the macro enables, which scan_en holds low, so the macros
-are neither clocked nor accessed in shift. The macros are not on scan. Their inputs after the BIST
-mux are observed by no scan flop, so neither scan nor BIST tests the
-functional connections into the macros.
+After global placement the 13,165 flops are stitched by location into 16
+chains of 822 to 823 flops, which take about 8.2 us to load at the 100 MHz shift
+clock. The flops are put in one order, which the chains take in turn:
+
+* clocks by flop count, smallest first (axi_clk, jtag_tck, core_clk)
+* falling-edge flops ahead of rising-edge flops of the same clock
+* within each clock and edge, vertical strips of equal count, walked up one
+  strip and down the next
+
+Where a chain passes to another clock, a lockup latch (DLLx1_ASAP7_75t_L)
+clocked by the clock of the flop before it is inserted, two in all. The first
+stage of each synchronizer is stitched directly ahead of its second stage, so
+no chain ends between them. The chain description delivered with the netlist
+(scan_chains.txt) gives the chain, position, clock and edge of every flop.
+scan_in and scan_out are ports of the RTL, and scan_out is tied to 0 there until
+the stitching drives it from the chain ends.
+
+Synthesis ties the test enable of its register-group gates low, and the scan
+flop replacement joins it to scan_en. In shift, scan_en therefore forces every
+clock gate outside the macro wrappers on. The macro port gates keep their test
+enable low and take only the macro enables, which scan_en holds low, so the
+macros are neither clocked nor accessed in shift. The macros are not on scan.
+Their inputs after the BIST mux are observed by no scan flop, so neither scan
+nor BIST tests the functional connections into the macros.
 
 BIST
 ----
@@ -788,10 +870,12 @@ which toggle on the load unit's valid rather than on store traffic. In idle the
 pipeline, drain and AXI block gates are off, no macro is enabled and the
 return-bus data stages load only with a valid.
 
-At least 92% of flops must sit behind a clock gate. The flops outside every gate
-are those of vsdb_mbist (about 150), the TAP (about 100), the synchronizers
-(34), the two return-bus valids and a few activity flops, about 290 of 13,050
-or 2.2%. The limit allows 8%, about 1,040 flops.
+At least 92% of flops must sit behind a clock gate. The plan expected about 290
+flops of 13,050 (2.2%) outside every gate, in vsdb_mbist, the TAP, the
+synchronizers, the two return-bus valids and a few activity flops. In the first
+placement (run place-06 in runs/) 13,066 of 13,165 flops (99.2%) sit behind a
+gate. The 99 others are in the synchronizers, the TAP, vsdb_mbist and the
+return-bus valids. The limit allows 8%, about 1,050 flops.
 
 IR drop
 -------
@@ -799,22 +883,64 @@ IR drop
 Static IR drop must stay within 3% per rail at 1.25 times full-load power.
 Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% per rail at
 full load. The macros count 2.5 mW per 64x64 and 1.5 mW per 32x46, 29.5 mW in
-all.
+all. A sheet estimate of a plain mesh gives 3 to 4% on the rail with fewer
+bumps, so IR is the highest risk among the targets.
 
-The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps over
-cells and macros, M7 (vertical) straps that join M6 to M8, and M8 (horizontal)
-and M9 straps under a bump array. VDD and VSS bumps alternate in a checkerboard
-on a 50 um pitch, offset 25 um from the die corner. Each bump is a set of source
-points on the M9 straps under it. A 153 x 127 um die has bumps at x = 25, 75
-and 125 um and y = 25, 75 and 125 um, nine in all, five of one rail and four of
-the other. The macro rows lie under the bump rows at y = 25 and 125 um, and each
-row spans the bumps at x = 75 and 125 um, which belong to opposite rails, so
-each row reaches both rails.
+VDD and VSS bumps alternate in a checkerboard on a 50 um pitch, with a VDD bump
+at (25, 25) um from the south-west die corner. Each bump is a 16 um pad of
+source points on the M9 straps under it. The 158.166 x 132.300 um die has bumps
+at x = 25, 75 and 125 um and y = 25, 75 and 125 um, five VDD and four VSS. The
+macro rows lie under the bump rows at y = 25 and 125 um, and each row spans the
+bumps at x = 75 and 125 um, which belong to opposite rails, so each row reaches
+both rails.
 
-A sheet estimate of a plain mesh gives 3 to 4% on the rail with fewer bumps, so
-IR is the highest risk among the targets. The M5 to M9 straps are sized from a
-drop budget per layer for this bump map, and the drop is estimated at placement
-(bump sources on M9) before routing.
+Power grid
+----------
+
+The grid has rails along the cell rows and straps on M5 to M9 over cells and
+macros. Widths and pitches are per rail, and the VSS strap of each pair lies
+half a pitch from the VDD strap.
+
+=====  ==========  ========  ========  ==========================================
+layer  direction   width     pitch     use
+=====  ==========  ========  ========  ==========================================
+M1     horizontal  0.018 um  0.54 um   rails, in parallel with M2
+M2     horizontal  0.018 um  0.54 um   rails, fed by every M5 strap
+M5     vertical    0.12 um   5.4 um    straps over cells and macros
+M5     vertical    0.12 um   2.16 um   extra straps over each macro, joining its
+                                       M4 supply bars to M6
+M6     horizontal  0.288 um  5.4 um    straps
+M7     vertical    0.288 um  5.4 um    straps joining M6 to M8
+M8     horizontal  1.6 um    4.40 um   straps under the bumps
+M9     vertical    1.6 um    4.40 um   straps, block supply pins and bump sources
+=====  ==========  ========  ========  ==========================================
+
+The vias from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um and those
+from M8 to M9 0.114 um, because the default via arrays above M6 break the kit's
+cut spacing. Every cell, including the repair and port buffers added during
+placement, is connected to VDD and VSS after detailed placement.
+
+The straps are sized with a sheet model from a drop budget per layer, taking
+the current at twice the mean density, as under the macro rows. The budget is
+0.8% in all, about a third of the limit, because the sheet model reads about
+1.6 times lower than the estimate on the placed design (bumps near the edge,
+single-cut via stacks). It gives 0.45% to the spread from the bumps through M8
+and M9, 0.1% each to M7, M6 and M5, and 0.05% to the rails. M5 to M7 take the
+narrowest width that the kit allows for their share at a 5.4 um pitch, and the
+M8 and M9 pitch follows from the bump share at a 1.6 um width.
+
+The drop is estimated on the placed design, with the bumps as sources on M9,
+the macros at their IR figures and 15 mW of cell power spread over the cells by
+area, 44.5 mW in all at 0.70 V. These are estimates, because the cell power is
+not taken from activity and the macro views are typical only. From the first
+placement (run place-06 in runs/):
+
+====  =====  ====================  ===============  ==================
+rail  bumps  worst drop, estimate  share of 0.70 V  limit at full load
+====  =====  ====================  ===============  ==================
+VDD   5      10.2 mV               1.46%            2.4%
+VSS   4      12.8 mV               1.83%            2.4%
+====  =====  ====================  ===============  ==================
 
 
 Budgets
@@ -828,11 +954,12 @@ At SS the 1,000 ps period less the 30 ps setup uncertainty and the 5% derate
 of it, so a stage has about 850 ps of logic, 20 to 25 gate levels. Placed slack
 is to be within 50 ps at the end of the trial netlist. Hold is checked at SS and
 FF with 8 ps of uncertainty. Flops, clock buffers and most logic use LVT, and
-SLVT is allowed on at most 35% of cells.
+SLVT is allowed on at most 35% of cells. Synthesis maps onto LVT cells only and
+leaves SLVT to the resizer, which swaps cells by slack. The first placement
+(run place-06 in runs/) has one SLVT cell of 56,969.
 
-Every port is driven by BUFx4_ASAP7_75t_L and loaded with 10 fF. The external
-delays leave the following time inside the block, before uncertainty and
-derate:
+The external delays leave the following time inside the block, before
+uncertainty and derate:
 
 =====================  ==========  ================  =========  =========================
 ports                  clock       external delay    inside     path inside
@@ -857,25 +984,104 @@ axi_aclken is sampled by its gate on every core_clk edge, so an 800 ps budget on
 axi_clk would leave it about 125 ps after gate setup and uncertainty. It has
 40% of core_clk instead.
 
+Constraints
+-----------
+
+Each mode has its own constraints. func and bist have the same clocks, and shift
+runs every clock at 10 ns:
+
+========  ==========================================  ==========================
+clock     func and bist                               shift
+========  ==========================================  ==========================
+core_clk  port core_clk, 1,000 ps                     port core_clk, 10,000 ps
+axi_clk   generated at u_axi_gate.u_icg/GCLK from     generated at the same pin,
+          port core_clk, edges 1, 2 and 5 (2,000 ps)  divided by 1
+jtag_tck  port jtag_tck, 20,000 ps                    port jtag_tck, 10,000 ps,
+                                                      in phase with core_clk
+========  ==========================================  ==========================
+
+axi_clk takes edges 1, 2 and 5 of core_clk because the AXI gate passes one
+core_clk pulse in two. In func and bist, every path from jtag_tck to core_clk
+and from core_clk to jtag_tck is bounded at 1,000 ps with
+``-ignore_clock_latency``, and its hold check is a false path. The TAP and the
+core meet only through two-stage synchronizers, so a crossing is held to one
+core period of wire and logic to settle well before the second stage samples
+it, and a hold check between the unrelated clocks has no meaning. In shift the
+tester drives both clock ports in phase, the chains cross between the clocks
+synchronously behind their lockup latches, and there are no exceptions.
+
+Case analysis holds test_mode and scan_en at their values in each mode
+(section Modes). The flow removes it from both after the scan flop replacement,
+and again after the clock tree is built, so that shift paths get hold repair.
+
+Inputs are driven by BUFx4_ASAP7_75t_L, and outputs are loaded with 10 fF.
+Input ports take no load, because OpenSTA crashes when a load on input ports is
+set a second time, as it is when the constraints are read again after the
+clock tree is built.
+
+Cells and nets are derated by 5% early and late. Macro arcs are derated by 10%,
+because the macro views are typical only. The macros' setup and hold checks are
+lengthened by 10% on both sides. No derate may shorten a check, because a
+shorter hold check would ease timing rather than add margin.
+
 Targets
 -------
 
-===========================  ===================================  ==========================
-target                       limit                                plan
-===========================  ===================================  ==========================
-latency to first line        13 cycles from commit                11 unmasked, 12 masked
-throughput, LMUL-8           8 cycles aligned, 9 unaligned        8 and 9
-freelist release             within 2 cycles of the last line     1 cycle
-idle power                   15% of full load                     block gates off, no macro
-                                                                  enabled
-partial power                40% of full load
-clock gating                 92% of flops behind a gate           about 97.8%
-static IR drop               3% at 1.25 x full load, per rail     2.4% at full load
-SLVT                         35% of cells
-scan                         16 chains within 10%                 about 815 flops a chain
-outline                      1.2:1 at 53%                         153 x 127 um
-cells                                                             48,000 placed (estimate)
-===========================  ===================================  ==========================
+The last column gives the figures of the first placement (run place-06 in
+runs/) where it has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 24 30
+
+   * - target
+     - limit
+     - plan
+     - first placement
+   * - latency to first line
+     - 13 cycles from commit
+     - 11 unmasked, 12 masked
+     -
+   * - throughput, LMUL-8
+     - 8 cycles aligned, 9 unaligned
+     - 8 and 9
+     -
+   * - freelist release
+     - within 2 cycles of the last line
+     - 1 cycle
+     -
+   * - idle power
+     - 15% of full load
+     - block gates off, no macro enabled
+     -
+   * - partial power
+     - 40% of full load
+     -
+     -
+   * - clock gating
+     - 92% of flops behind a gate
+     - about 97.8%
+     - 99.2%
+   * - static IR drop
+     - 3% at 1.25 x full load, per rail
+     - 2.4% at full load
+     - 1.46% VDD, 1.83% VSS at full load (estimate)
+   * - SLVT
+     - 35% of cells
+     -
+     - 1 of 56,969 cells
+   * - scan
+     - 16 chains within 10%
+     - about 815 flops a chain
+     - 822 to 823 flops a chain
+   * - outline
+     - 1.2:1 at 53%
+     - 153 x 127 um
+     - core 156.006 x 130.140 um, 52.9% (54.4% placed)
+   * - cells
+     -
+     - 48,000 placed (estimate)
+     - 50,804 synthesized, 56,982 placed instances
 
 The latency plan holds for every store whose first line has an enabled byte. A
 masked store whose first two or more lines are masked off misses the limit

@@ -40,7 +40,7 @@ define vsdb_stage
 	fi
 endef
 
-.PHONY: synth floorplan place ir check_placed
+.PHONY: synth floorplan place ir check_placed timing
 
 synth:
 	$(call vsdb_stage,synth,$(VSDB_SYNTH_IN),$(VSDB_RESULTS)/1_synth.odb, \
@@ -62,3 +62,9 @@ ir: place
 check_placed: place
 	cd $(VSDB_ROOT) && python3 flow/check_placed.py --odb $(VSDB_RESULTS)/3_place.odb \
 	  --config flow/config.mk
+
+# placed timing at SS with the committed functional constraints
+timing: place
+	cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_RESULTS=$(VSDB_RESULTS) \
+	  VSDB_TIMING=$(VSDB_REPORTS)/placed_timing openroad -no_init -threads $(NUM_CORES) -exit flow/placed_timing.tcl
+	cat $(VSDB_REPORTS)/placed_timing/summary.txt
