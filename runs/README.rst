@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+Each row is a run of the flow from a committed state of the repository. Timing is at the SS
+corner with the functional constraints as committed (5% OCV, 10% on the macros, 30 ps setup and
+8 ps hold uncertainty), ideal clocks and placement parasitics, from ``make timing``. Area is the
+core area. Runs that decided something have a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and scripts
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - core area (um2)
+     - cells
+   * - place-01
+     - stub top with the real ports and macros
+     - placement, IR estimate
+     - not timed
+     - not timed
+     - not timed
+     - no global route
+     - no route
+     - not recorded
+     - stub
+   * - place-04
+     - eight-line window
+     - placement
+     - +7.9
+     - 0
+     - not recorded
+     - no global route
+     - no route
+     - not recorded
+     - 53,409 synthesized
+   * - place-06
+     - four-line window, commit "Window of four lines"
+     - placement, IR estimate
+     - +35.4
+     - 0
+     - +11.1
+     - no global route
+     - no route
+     - 20,303
+     - 50,804 synthesized, 56,982 placed instances
+   * - cts-01
+     - place-06 and flow/cts_post.tcl
+     - clock tree, stopped in repair
+     - -276 (shift paths at 1 GHz)
+     - not recorded
+     - not recorded
+     - no global route
+     - no route
+     - 20,303
+     - stopped
+
+No run has reached global routing yet, so there is no overflow or DRC figure.
+
+Records:
+
+- ``place-01.rst``: grid and IR estimate sized on the stub
+- ``place-04.rst``: first placement of the full RTL
+- ``place-06.rst``: the four-line window, floorplan and scan checks, early sign-off
+- ``cts-01.rst``: first trial of the clock tree stage
+- ``bench-01.rst``: bench, coverage and mutants
