@@ -5,6 +5,7 @@ SIGNOFF := signoff run signoff/vsdb.toml
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: all ci bench mutants early cases model doc signoff clean picture
 
@@ -14,7 +15,7 @@ all: place
 ci:
 	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants
 	$(MAKE) place
-	$(MAKE) check_placed
+	$(MAKE) check_placed check-four-state check-scan-shift check-counts
 	$(SIGNOFF) --early $(VSDB_RESULTS)/3_place.odb
 
 bench:
