@@ -76,6 +76,7 @@ MASK_LOW_HALF = 120
 MASK_UPPER_WORD = 121
 MASK_LANE_FIRST_OFF = 122
 MASK_LEADING_OFF = 123
+MASK_LOW_WORD = 124
 
 # window entries as built; the merge test below needs at least eight
 WINDOW_LINES = 4
@@ -101,6 +102,7 @@ def register_image():
     data[MASK_UPPER_WORD] = 0xFFFFFFFF << 32
     data[MASK_LANE_FIRST_OFF] = ones & ~sum(1 << (64 * k) for k in range(8))
     data[MASK_LEADING_OFF] = ones & ~((1 << 128) - 1)
+    data[MASK_LOW_WORD] = 0xFFFFFFFF
     return data
 
 
@@ -521,6 +523,9 @@ def run_pagecross(data):
     case.lone(page + PAGE_BYTES - 200, 0, 512, 3, masked=True, vmask=MASK_LOW_HALF, page=case.far_pages[0])
     case.lone(page + PAGE_BYTES - 256, 3, 32, 2)
     case.lone(page + PAGE_BYTES - 129, 1, 64, 1, masked=True, vmask=MASK_ALTERNATE, page_gap=1)
+
+    # every byte past the boundary masked off: the next-page beat still follows, its page unused
+    case.lone(page + PAGE_BYTES - 32, 0, 64, 0, masked=True, vmask=MASK_LOW_WORD, page=case.far_pages[1])
 
     # back to back, next-page beats early and late
     for i in range(20):
