@@ -26,6 +26,8 @@ VSDB_FLOORPLAN_IN := $(VSDB_STAMPS)/synth $(VSDB_ROOT)/flow/config.mk \
   floorplan_size.tcl scan_swap.tcl macro_place.tcl pdn.tcl bumps.tcl)
 VSDB_PLACE_IN := $(VSDB_STAMPS)/floorplan $(VSDB_ROOT)/flow/config.mk \
   $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, pins.tcl scan_stitch.tcl place_post.tcl)
+VSDB_CTS_IN := $(VSDB_STAMPS)/place $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/constraints/func.sdc \
+  $(addprefix $(VSDB_ROOT)/flow/, cts_pre.tcl cts_post.tcl cts_balance.tcl cts_report.tcl)
 VSDB_IR_IN := $(VSDB_STAMPS)/place $(addprefix $(VSDB_ROOT)/flow/, ir_estimate.tcl bumps.tcl)
 
 # A stage runs again when the sha256 of its inputs' content, the settings and the stamps of
@@ -40,7 +42,7 @@ define vsdb_stage
 	fi
 endef
 
-.PHONY: synth floorplan place ir check_placed timing
+.PHONY: synth floorplan place cts ir check_placed timing
 
 synth:
 	$(call vsdb_stage,synth,$(VSDB_SYNTH_IN),$(VSDB_RESULTS)/1_synth.odb, \
@@ -53,6 +55,10 @@ floorplan: synth
 place: floorplan
 	$(call vsdb_stage,place,$(VSDB_PLACE_IN),$(VSDB_RESULTS)/3_place.odb, \
 	  $(VSDB_ORFS) do-place)
+
+cts: place
+	$(call vsdb_stage,cts,$(VSDB_CTS_IN),$(VSDB_RESULTS)/4_cts.odb, \
+	  $(VSDB_ORFS) do-cts)
 
 ir: place
 	$(call vsdb_stage,ir,$(VSDB_IR_IN),$(VSDB_REPORTS)/ir_estimate.txt, \

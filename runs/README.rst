@@ -2,9 +2,10 @@
 Runs
 ====
 
-Each row is a run of the flow from a committed state of the repository. Timing is at the SS
-corner with the functional constraints as committed (5% OCV, 10% on the macros, 30 ps setup and
-8 ps hold uncertainty), ideal clocks and placement parasitics, from ``make timing``. Area is the
+Each row is a run of the flow from a committed state of the repository. Placement timing is at
+the SS corner with the functional constraints as committed (5% OCV, 10% on the macros, 30 ps
+setup and 8 ps hold uncertainty), ideal clocks and placement parasitics, from ``make timing``.
+Clock-tree timing is with the built tree and placement parasitics. Area is the
 core area. Runs that decided something have a record beside this file.
 
 .. list-table::
@@ -60,6 +61,16 @@ core area. Runs that decided something have a record beside this file.
      - no route
      - 20,303
      - stopped
+   * - cts-02
+     - place-06 and the clock-tree scripts of flow/
+     - clock tree
+     - -257
+     - -412
+     - -26.9 at FF, -4.5 at SS
+     - no global route
+     - no route
+     - 20,303
+     - 11,255 hold buffers added
 
 No run has reached global routing yet, so there is no overflow or DRC figure.
 
@@ -69,4 +80,5 @@ Records:
 - ``place-04.rst``: first placement of the full RTL
 - ``place-06.rst``: the four-line window, floorplan and scan checks, early sign-off
 - ``cts-01.rst``: first trial of the clock tree stage
+- ``cts-02.rst``: the clock tree stage with its own settings, not yet closed
 - ``bench-01.rst``: bench, coverage and mutants

@@ -45,8 +45,9 @@ the kit's typical-only SRAM views with a 10% derate, so every path through a mac
 The RTL, the bench, the ordering models, the constraints and the flow through placement are in
 place. The figures above come from the RTL at commit d64fd2b ("Window of four lines") and the flow
 scripts committed in 64268fb, and the bench, coverage and mutant figures from 67ecd4a. The design
-is not signed off: no clock tree, routing or GDS exists yet, and the first trial of the clock tree
-stage (runs/cts-01.rst) was stopped. Every open item stands in signoff/pending with its figure.
+is not signed off: no routing or GDS exists yet. The clock-tree stage runs (runs/cts-02.rst) but
+misses setup by 257 ps on clock-gate enables fed from ports, which needs an RTL change, and its
+hold repair overshoots. Every open item stands in signoff/pending with its figure.
 
 Known weaknesses:
 
@@ -68,7 +69,7 @@ The design is flat, so no flat-timing script across levels is needed.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | signoff's lock, design, bench, coverage and mutants, the flow through placement, flow/check_placed.py, the project's own checks in checks/ and signoff's early run on the placed database |
 | `make bench` | signoff's lock, design and bench |
-| `make place`, `make timing`, `make ir` | the flow through placement, placed timing at SS, the IR estimate |
+| `make place`, `make timing`, `make ir`, `make cts` | the flow through placement, placed timing at SS, the IR estimate, the clock-tree stage |
 | `make picture` | runs/placed.png from the placed database |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | the rumur ordering models, outside CI |
