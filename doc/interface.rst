@@ -1055,7 +1055,9 @@ and a testbench must accept each.
      - The run continues. A scan cut short reaches no Update-DR and requests
        nothing. A TAP reset alone never requests a start.
    * - The edge at which core_rst_n is first sampled low
-     - Every core flop takes its reset value at that edge. A commit beat
+     - cmt_ready, cmt_empty, vrf_req_valid, fl_valid, drn_valid and
+       lrb_out_valid are low from that edge, and the rest of the core state is
+       cleared at the next edge (vsdb specification, section Resets). A commit beat
        accepted at that edge is dropped, and the stores and lines held are
        dropped without being drained or released. In the cycle before that
        edge the outputs still show their old values, so the L1D or rename may

@@ -608,8 +608,25 @@ Resets
 ======
 
 Every flop has a synchronous reset or, where it holds data only, none.
-core_rst_n is synchronous to core_clk and axi_rst_n to axi_clk, and each is
-used directly in its domain. jtag_trst_n passes a vsdb_sync on jtag_tck and then
+core_rst_n is synchronous to core_clk and axi_rst_n to axi_clk. axi_rst_n is
+used directly in its domain. core_rst_n is registered once on the free core_clk
+(core_reset_n), and that register resets the core domain, so the core state is
+cleared one edge after core_rst_n is first sampled low and stays cleared through
+the first edge after it rises. The flops that drive cmt_ready, cmt_empty,
+vrf_req_valid, fl_valid, drn_valid and lrb_out_valid take core_rst_n directly,
+so the ports behave as if the whole domain were reset at the first edge. Each of
+those flops is either on the free clock or behind a block gate that is enabled
+whenever the flop is high, so the direct reset always reaches it.
+
+The register is there because a port term in a clock-gate enable cannot meet
+timing. The block gates sit near the root of the tree, about 370 ps ahead of the
+registers' mean arrival from which port budgets count, so a port with 400 ps of
+input delay would leave about 65 ps for the path to a block gate. For the same
+reason the commit input register (input_payload and input_new) is on the free
+clock, and cmt_valid enables no block gate: the pipeline gate opens in the cycle
+after the handshake, on input_new.
+
+jtag_trst_n passes a vsdb_sync on jtag_tck and then
 resets the TAP synchronously, so it acts only while jtag_tck runs. Five rising
 edges of jtag_tck with jtag_tms high also reset the TAP.
 
@@ -776,7 +793,8 @@ all                                                       144
 
 Every block gate above a macro is also enabled while BIST runs, and each
 macro's own read and write gates take their enables after the BIST input mux,
-so the macros are clocked in bist mode. vsdb_mbist, the synchronizers and a few
+so the macros are clocked in bist mode. vsdb_mbist, the synchronizers, the
+core reset register, the commit input register, cmt_ready, cmt_empty and a few
 activity flops have no block gate, so they are clocked whenever core_clk runs. Neither has the
 return bus, its valid flops included, because its stages must move in every
 cycle in which a valid is in them.
@@ -784,6 +802,42 @@ cycle in which a valid is in them.
 The macro clock pins are balanced against the registers that drive them so
 that the macros' 50 ps input hold is met by clock arrival, to avoid hold buffers
 on about 1,700 macro inputs.
+
+Skew and insertion delay
+------------------------
+
+The clock arrival of the built tree is judged at every register clock pin and
+at the read and write clock pins of the 13 macros, at SS and at FF, on the
+routed database with its extracted parasitics. Each corner is timed in a
+session of its own, because with both corners loaded the latency of axi_clk up
+to its gate is taken from the slow corner at the fast corner too. The arrival is
+the late arrival of the rising clock edge with the derates of the constraints,
+and the skew of a clock is its latest register arrival less its earliest. Every
+limit applies at both corners:
+
+==========  =============  ======================================
+clock       register skew  latest macro clock pin after the mean
+==========  =============  ======================================
+core_clk    100 ps         0 ps
+axi_clk     100 ps         0 ps
+jtag_tck    200 ps         0 ps
+==========  =============  ======================================
+
+At SS a stage has about 850 ps of logic after the setup uncertainty and the 5%
+derate (section Timing). Neither covers skew, which comes out of the logic of
+every stage whose capture register is clocked before its launch register. The
+core_clk limit of 100 ps is 10% of the period, two to three of the 20 to 25 gate
+levels. axi_clk is a gated branch of the core tree whose paths to the core are
+timed as synchronous core paths, so it has the same limit. jtag_tck runs at
+20 ns and reaches the core only through synchronizers, so its setup margin is
+large, and its limit is set at 200 ps to bound the hold repair on the TAP's
+direct flop-to-flop shift paths. The FF tree is faster than the SS tree, so a
+sound tree has less skew there, and the same limits cost nothing at FF while
+catching a branch whose delay does not scale with the cells.
+
+Every macro clock pin must arrive no later than the mean register arrival of its
+clock, so that the macros' input hold is covered by clocking them early. The
+hold of each macro input is still checked path by path in sign-off timing.
 
 
 Scan and BIST

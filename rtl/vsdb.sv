@@ -147,6 +147,7 @@ module vsdb
   logic                         clear_irq;
 
   // test
+  logic                         core_reset_n;
   logic                         bist_active;
   logic                         bist_running;
   logic                         bist_done;
@@ -164,10 +165,20 @@ module vsdb
   logic                         tap_done;
   logic [MACROS-1:0]            tap_fail;
 
+  // core reset register
+  // The block gates sit near the root of the tree, about 370 ps ahead of the registers that
+  // port budgets count from, so no port may reach a gate enable. The core reset is registered
+  // once on the free clock, and every core flop resets from that register except the ones that
+  // drive cmt_ready, cmt_empty, vrf_req_valid, fl_valid, drn_valid and lrb_out_valid, which take
+  // core_rst_n directly in their data path.
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   // block clock gates
   // the pipeline gate stays open one cycle past its last request, so that status
   // flops loaded by the last event also settle
-  assign pipe_request = ~core_rst_n | bist_active | cmt_valid | queue_active | sequencer_active
+  assign pipe_request = ~core_reset_n | bist_active | queue_active | sequencer_active
                       | ~window_empty | drain_active
                       | clear_corr | clear_uncorr | clear_first | clear_irq;
 
@@ -206,7 +217,8 @@ module vsdb
   vsdb_commit_queue u_commit_queue (
     .clk           (pipe_clk),
     .free_clk      (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
+    .port_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .cmt_valid     (cmt_valid),
     .cmt_ready     (cmt_ready),
@@ -238,7 +250,8 @@ module vsdb
   vsdb_sequencer u_sequencer (
     .clk            (pipe_clk),
     .free_clk       (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
+    .port_rst_n     (core_rst_n),
     .head_valid     (head_valid),
     .head           (head),
     .head_take      (head_take),
@@ -264,7 +277,7 @@ module vsdb
   // error correction
   vsdb_ecc u_ecc (
     .clk              (pipe_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_reset_n),
     .read_valid       (read_beat.read),
     .read_id          (read_beat.id),
     .vrf_rsp_data     (vrf_rsp_data),
@@ -286,7 +299,7 @@ module vsdb
   // mask, rotation and combine
   vsdb_align u_align (
     .clk              (pipe_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_reset_n),
     .read_beat        (read_beat),
     .ec_data          (ec_data),
     .ec_par           (ec_par),
@@ -307,7 +320,7 @@ module vsdb
     .WINDOW_LINES (WINDOW_LINES)
   ) u_window (
     .clk             (pipe_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_n),
     .cb_valid        (cb_valid),
     .cb_line_addr    (cb_line_addr),
     .cb_be           (cb_be),
@@ -334,7 +347,7 @@ module vsdb
   // line macros
   vsdb_line_store u_line_store (
     .clk         (pipe_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_reset_n),
     .scan_en     (scan_en),
     .lw_write    (lw_write),
     .lw_alloc    (lw_alloc),
@@ -358,7 +371,8 @@ module vsdb
   // drain port
   vsdb_drain u_drain (
     .clk             (drain_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_n),
+    .port_rst_n      (core_rst_n),
     .push_a_valid    (push_a_valid),
     .push_a_slot     (push_a_slot),
     .push_a_addr     (push_a_addr),
@@ -434,7 +448,7 @@ module vsdb
   // memory test
   vsdb_mbist u_mbist (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_reset_n),
     .test_mode    (test_mode),
     .start_toggle (core_start_toggle),
     .bist_active  (bist_active),

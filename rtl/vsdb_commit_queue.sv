@@ -4,6 +4,7 @@ module vsdb_commit_queue
   input  logic                            clk,
   input  logic                            free_clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
   input  logic                            scan_en,
 
   input  logic                            cmt_valid,
@@ -78,9 +79,19 @@ module vsdb_commit_queue
   assign input_entry.eew = cmt_eew;
   assign input_entry.addr = cmt_addr;
 
-  always_ff @(posedge clk) begin
+  // The input register is on the free clock, so cmt_valid reaches no block gate enable. The
+  // pipeline gate opens in the next cycle on input_new.
+  always_ff @(posedge free_clk) begin
     if (handshake) begin
       input_payload <= input_entry;
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      input_new <= 1'b0;
+    end else begin
+      input_new <= handshake;
     end
   end
 
@@ -110,14 +121,12 @@ module vsdb_commit_queue
       write_pointer <= '0;
       count <= '0;
       output_valid <= 1'b0;
-      input_new <= 1'b0;
       input_copy <= 1'b0;
     end else begin
       read_pointer <= read_pointer + QUEUE_IDX_W'(read_enable | take_copy);
       write_pointer <= write_pointer + QUEUE_IDX_W'(write_enable);
       count <= count_next;
       output_valid <= read_enable | (output_valid & ~take_output);
-      input_new <= handshake;
       input_copy <= ~handshake & ((write_enable & count_zero & ~output_valid) | (input_copy & ~take_input));
     end
   end
@@ -130,7 +139,7 @@ module vsdb_commit_queue
   assign ready_next = handshake ? (held <= COUNT_W'(QUEUE_DEPTH - 2)) : (held <= COUNT_W'(QUEUE_DEPTH - 1));
 
   always_ff @(posedge free_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       cmt_ready <= 1'b0;
     end else begin
       cmt_ready <= ready_next;

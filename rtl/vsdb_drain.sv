@@ -3,6 +3,7 @@ module vsdb_drain
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
 
   input  logic                   push_a_valid,
   input  logic [SLOT_W-1:0]      push_a_slot,
@@ -214,7 +215,7 @@ module vsdb_drain
   assign skid_push = rd_valid & (skid_nonempty | ~out_free);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
       out_valid <= skid_nonempty | rd_valid;

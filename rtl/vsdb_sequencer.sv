@@ -4,6 +4,7 @@ module vsdb_sequencer
   input  logic                            clk,
   input  logic                            free_clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
 
   input  logic                            head_valid,
   input  commit_t                         head,
@@ -245,8 +246,15 @@ module vsdb_sequencer
 
   // vq and vrf stages
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       vq_beat.read <= 1'b0;
+    end else begin
+      vq_beat.read <= next_beat.read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       vq_beat.mask <= 1'b0;
       vq_beat.data <= 1'b0;
       vq_beat.flush <= 1'b0;
@@ -265,7 +273,6 @@ module vsdb_sequencer
       vrf2_beat.fence <= 1'b0;
       vrf2_beat.last <= 1'b0;
     end else begin
-      vq_beat.read <= next_beat.read;
       vq_beat.mask <= next_beat.mask;
       vq_beat.data <= next_beat.data;
       vq_beat.flush <= next_beat.flush;
@@ -377,7 +384,7 @@ module vsdb_sequencer
 
   // freelist port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fl_valid <= 1'b0;
     end else begin
       fl_valid <= release_now;
@@ -410,7 +417,7 @@ module vsdb_sequencer
   assign empty_next = queue_empty & ~active & window_empty & drain_empty;
 
   always_ff @(posedge free_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       cmt_empty <= 1'b0;
     end else begin
       cmt_empty <= empty_next;
