@@ -61,13 +61,6 @@ export VSDB_SCAN_CHAINS = 16
 export VSDB_LOCKUP = DLLx1_ASAP7_75t_L
 export VSDB_ASYNC_PORTS = jtag_trst_n
 
-# clock tree
-# BUFx12 halves BUFx24's input load on the leaf nets, which the idle power budget carries.
-export PRE_CTS_TCL = $(VSDB_FLOW)/cts_pre.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-
-# timing repair
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(VSDB_FLOW)/cts_post.tcl
+# later stages
+include $(VSDB_FLOW)/config_cts.mk
+include $(VSDB_FLOW)/config_route.mk

@@ -41,19 +41,30 @@ unset_dont_use $hold_cells
 # With both corners in one session, axi_clk takes the slow latency up to its gate at the fast
 # corner too, so its registers read about 120 ps late there, and repair added thousands of
 # buffers for misses that a single-corner session does not show. Their hold is left out here.
+# Repair converged near 6,500 buffers and then added thousands more for a few picoseconds of
+# TNS (RSZ-0064), so the buffer count is capped near that point.
 set_false_path -hold -to [get_clocks axi_clk]
-repair_timing_helper -hold
+# A repair that reaches the cap stops with RSZ-0060 and keeps its buffers; the stage goes on and
+# the remaining misses show in the report.
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(VSDB_HOLD_BUFFER_PERCENT)} message]} {
+  puts "hold repair stopped: $message"
+}
 unset_path_exceptions -hold -to [get_clocks axi_clk]
 set_dont_use $hold_cells
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# setup again
+# Hold buffers on a port's net ahead of its fanout slowed clock-gate enables on the same net
+# (drn_ready into the drain output register's gate, -12 ps in run cts-03). Sizing and Vt swaps
+# recover them, and buffer removal is off so that the hold buffers stay.
+repair_timing_helper -setup -skip_buffer_removal
 
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-if {[catch {cts_report repaired_free min} message]} {
-  puts "cts_report repaired_free: $message"
-}
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# The stage writes its constraints with the test controls at 0, so that the repair in global
+# routing sees the functional mode.
 if {[catch {cts_report repaired} message]} {
   puts "cts_report repaired: $message"
 }
-unset_case_analysis [get_ports {test_mode scan_en}]

@@ -1,7 +1,7 @@
 # tree and slack figures at both corners, written beside the flow's reports
 # Paths from find_timing_paths are gone after its next call, so each result is read at once.
 proc cts_report {stage {delays {max min}}} {
-  set out [open $::env(REPORTS_DIR)/4_cts_$stage.rpt w]
+  set out [open $::env(REPORTS_DIR)/timing_$stage.rpt w]
   set macro_inputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
 
   foreach corner {slow fast} {
@@ -38,7 +38,7 @@ proc cts_report {stage {delays {max min}}} {
   }
   close $out
 
-  set log $::env(REPORTS_DIR)/4_cts_$stage.rpt
+  set log $::env(REPORTS_DIR)/timing_$stage.rpt
   set clocks [get_clocks {core_clk axi_clk jtag_tck}]
   catch {report_clock_skew -setup -clocks $clocks >> $log}
   catch {report_clock_skew -hold -clocks $clocks >> $log}

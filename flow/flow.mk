@@ -1,7 +1,7 @@
 VSDB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 # placement and repair results depend on the thread count, so it is fixed
-NUM_CORES := 4
+NUM_CORES := 8
 
 VSDB_WORK := $(VSDB_ROOT)/build/flow
 VSDB_RESULTS := $(VSDB_WORK)/results/asap7/vsdb/base
@@ -26,8 +26,15 @@ VSDB_FLOORPLAN_IN := $(VSDB_STAMPS)/synth $(VSDB_ROOT)/flow/config.mk \
   floorplan_size.tcl scan_swap.tcl macro_place.tcl pdn.tcl bumps.tcl)
 VSDB_PLACE_IN := $(VSDB_STAMPS)/floorplan $(VSDB_ROOT)/flow/config.mk \
   $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, pins.tcl scan_stitch.tcl place_post.tcl)
-VSDB_CTS_IN := $(VSDB_STAMPS)/place $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/constraints/func.sdc \
+VSDB_CTS_IN := $(VSDB_STAMPS)/place $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/flow/config_cts.mk \
+  $(VSDB_ROOT)/constraints/func.sdc \
   $(addprefix $(VSDB_ROOT)/flow/, cts_pre.tcl cts_post.tcl cts_balance.tcl cts_report.tcl)
+VSDB_GRT_IN := $(VSDB_STAMPS)/cts $(VSDB_ROOT)/flow/config_cts.mk $(VSDB_ROOT)/flow/config_route.mk $(addprefix $(VSDB_ROOT)/flow/, \
+  grt_post.tcl cts_report.tcl)
+VSDB_ROUTE_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk
+VSDB_FINISH_IN := $(VSDB_STAMPS)/route $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/final_pre.tcl
+VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/flow.mk \
+  $(VSDB_ROOT)/constraints/func.sdc
 VSDB_IR_IN := $(VSDB_STAMPS)/place $(addprefix $(VSDB_ROOT)/flow/, ir_estimate.tcl bumps.tcl)
 
 # A stage runs again when the sha256 of its inputs' content, the settings and the stamps of
@@ -42,7 +49,7 @@ define vsdb_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts ir check_placed timing
+.PHONY: synth floorplan place cts grt route finish eco ir check_placed timing stage_timing
 
 synth:
 	$(call vsdb_stage,synth,$(VSDB_SYNTH_IN),$(VSDB_RESULTS)/1_synth.odb, \
@@ -60,6 +67,36 @@ cts: place
 	$(call vsdb_stage,cts,$(VSDB_CTS_IN),$(VSDB_RESULTS)/4_cts.odb, \
 	  $(VSDB_ORFS) do-cts)
 
+grt: cts
+	$(call vsdb_stage,grt,$(VSDB_GRT_IN),$(VSDB_RESULTS)/5_1_grt.odb, \
+	  $(VSDB_ORFS) do-5_1_grt)
+
+route: grt
+	$(call vsdb_stage,route,$(VSDB_ROUTE_IN),$(VSDB_RESULTS)/5_route.odb, \
+	  $(VSDB_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# fill, final report (netlist, DEF, SPEF) and GDS
+finish: route
+	$(call vsdb_stage,finish,$(VSDB_FINISH_IN),$(VSDB_RESULTS)/6_final.gds, \
+	  $(VSDB_ORFS) do-finish do-gds)
+
+# hold ECO on the routed database, FF then SS, as the flow variant eco
+VSDB_ECO_RESULTS := $(VSDB_WORK)/results/asap7/vsdb/eco
+VSDB_ECO_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  VSDB_DONT_USE="$(VSDB_DONT_USE)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+  VSDB_ECO_REPORTS=$(VSDB_WORK)/reports/asap7/vsdb/eco VSDB_ECO_HOLD_MARGIN=$(VSDB_ECO_HOLD_MARGIN)
+VSDB_ECO_HOLD_MARGIN := 5
+
+eco: finish
+	$(call vsdb_stage,eco,$(VSDB_ECO_IN),$(VSDB_ECO_RESULTS)/6_final.gds, \
+	  mkdir -p $(VSDB_ECO_RESULTS) && \
+	  $(VSDB_ECO_RUN) VSDB_CORNER=FF VSDB_ECO_IN=$(VSDB_RESULTS)/6_final.odb \
+	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_ff.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
+	  $(VSDB_ECO_RUN) VSDB_CORNER=SS VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_ff.odb \
+	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/6_1_fill.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
+	  cp $(VSDB_RESULTS)/6_final.sdc $(VSDB_ECO_RESULTS)/6_1_fill.sdc && \
+	  $(VSDB_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+
 ir: place
 	$(call vsdb_stage,ir,$(VSDB_IR_IN),$(VSDB_REPORTS)/ir_estimate.txt, \
 	  cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_RESULTS=$(VSDB_RESULTS) \
@@ -74,3 +111,15 @@ timing: place
 	cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_RESULTS=$(VSDB_RESULTS) \
 	  VSDB_TIMING=$(VSDB_REPORTS)/placed_timing openroad -no_init -threads $(NUM_CORES) -exit flow/placed_timing.tcl
 	cat $(VSDB_REPORTS)/placed_timing/summary.txt
+
+# timing of a later stage's database, one corner and mode a session:
+# make stage_timing STAGE=4_cts CORNER=SS MODE=func
+STAGE ?= 4_cts
+CORNER ?= SS
+MODE ?= func
+stage_timing:
+	cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_ODB=$(VSDB_RESULTS)/$(STAGE).odb \
+	  VSDB_CORNER=$(CORNER) VSDB_MODE=$(MODE) VSDB_SPEF=$(SPEF) \
+	  VSDB_TIMING=$(VSDB_REPORTS)/timing_$(STAGE)_$(MODE)_$(CORNER) \
+	  openroad -no_init -threads 2 -exit flow/stage_timing.tcl > /dev/null
+	cat $(VSDB_REPORTS)/timing_$(STAGE)_$(MODE)_$(CORNER)/summary.txt

@@ -3,6 +3,11 @@
 # two flops. The chains run through the clock domains in one order (smallest first, falling-edge
 # flops ahead of rising-edge ones of the same clock), and a DLLx1 lockup latch, open while its
 # clock is low, sits wherever a chain passes to another clock.
+#
+# Within a clock the flops are taken gate by gate. Neighbours under different clock gates were
+# up to 85 ps apart in clock arrival after the tree was built, and every such hop from QN to SI
+# needed hold buffers (10,538 hold endpoints in the first tree of run cts-03). Flops under one
+# gate share a subtree, so only the hops between gates remain.
 set block [ord::get_db_block]
 set chain_count $::env(VSDB_SCAN_CHAINS)
 set lockup_master [[ord::get_db] findMaster $::env(VSDB_LOCKUP)]
@@ -42,8 +47,14 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is clocked by '$clocks', not by one clock"
   }
   set location [$inst getLocation]
+  set gate [driver_of [[$inst findITerm CLK] getNet]]
+  if {[lindex $gate 0] eq "pin"} {
+    set gate [[[lindex $gate 1] getInst] getName]
+  } else {
+    set gate [lindex $gate 1]
+  }
   dict set flops $inst [dict create clock [lindex $clocks 0] edge [expr {$edge eq "L" ? 0 : 1}] \
-    x [lindex $location 0] y [lindex $location 1]]
+    gate $gate x [lindex $location 0] y [lindex $location 1]]
 }
 
 # synchronizers
@@ -121,17 +132,35 @@ set clock_order [lsort -command [list apply {{sizes a b} {
   expr {[dict get $sizes $a] - [dict get $sizes $b]}
 }} $clock_sizes] [dict keys $clock_sizes]]
 
+# gates of one clock and edge, west to east by the mean x of their flops
+proc gates_by_x {members flops} {
+  set gates {}
+  foreach inst $members {
+    dict lappend gates [dict get $flops $inst gate] $inst
+  }
+  set centres {}
+  dict for {gate insts} $gates {
+    set sum 0.0
+    foreach inst $insts {
+      set sum [expr {$sum + [dict get $flops $inst x]}]
+    }
+    lappend centres [list $gate [expr {$sum / [llength $insts]}]]
+  }
+  return [lmap entry [lsort -real -index 1 $centres] {dict get $gates [lindex $entry 0]}]
+}
+
 set total [dict size $flops]
 set order {}
 foreach clock $clock_order {
   foreach edge {0 1} {
     if {![dict exists $groups [list $clock $edge]]} continue
-    set members [dict get $groups [list $clock $edge]]
-    set strips [expr {max(1, round($chain_count * [llength $members] / double($total)))}]
-    foreach inst [serpentine $members $flops $strips] {
-      lappend order $inst
-      if {[dict exists $second_after $inst]} {
-        lappend order [dict get $second_after $inst]
+    foreach members [gates_by_x [dict get $groups [list $clock $edge]] $flops] {
+      set strips [expr {max(1, round($chain_count * [llength $members] / double($total)))}]
+      foreach inst [serpentine $members $flops $strips] {
+        lappend order $inst
+        if {[dict exists $second_after $inst]} {
+          lappend order [dict get $second_after $inst]
+        }
       }
     }
   }

@@ -179,8 +179,7 @@ module vsdb
   // the pipeline gate stays open one cycle past its last request, so that status
   // flops loaded by the last event also settle
   assign pipe_request = ~core_reset_n | bist_active | queue_active | sequencer_active
-                      | ~window_empty | drain_active
-                      | clear_corr | clear_uncorr | clear_first | clear_irq;
+                      | ~window_empty | drain_active;
 
   always_ff @(posedge core_clk) begin
     pipe_request_held <= pipe_request;
@@ -277,6 +276,7 @@ module vsdb
   // error correction
   vsdb_ecc u_ecc (
     .clk              (pipe_clk),
+    .status_clk       (core_clk),
     .rst_n            (core_reset_n),
     .read_valid       (read_beat.read),
     .read_id          (read_beat.id),

@@ -2,6 +2,7 @@ module vsdb_ecc
   import vsdb_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   status_clk,
   input  logic                   rst_n,
 
   input  logic                   read_valid,
@@ -123,10 +124,12 @@ module vsdb_ecc
   end
 
   // counters saturate, and a clear wins over a count in the same cycle
+  // The counters, the first-error capture and the pending interrupt are on the free clock, so the
+  // AXI clears reach only their own register-group gates and no block gate enable.
   assign corr_sum = 17'(corr_count) + 17'(corrected_number);
   assign uncorr_sum = 17'(uncorr_count) + 17'(uncorrectable_number);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n || clear_corr) begin
       corr_count <= '0;
     end else if (error_valid) begin
@@ -134,7 +137,7 @@ module vsdb_ecc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n || clear_uncorr) begin
       uncorr_count <= '0;
     end else if (error_valid) begin
@@ -143,7 +146,7 @@ module vsdb_ecc
   end
 
   // first uncorrectable error since the last clear, lowest lane of the beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n || clear_first) begin
       first_valid <= 1'b0;
       first_lane <= '0;
@@ -156,7 +159,7 @@ module vsdb_ecc
   end
 
   // pending interrupt, where a new error wins over a clear
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       irq_pending <= 1'b0;
     end else if (any_uncorrectable) begin

@@ -1,0 +1,107 @@
+# hold ECO on the routed database, one corner a round
+# The flow repairs hold with both corners loaded, where the AXI clock takes the slow latency up
+# to its gate at the fast corner as well, so its registers' hold is left out there. Each round
+# here loads one corner, as signoff does, repairs what is left and routes the changed nets.
+set platform $::env(PLATFORM_DIR)
+set corner $::env(VSDB_CORNER)
+set out $::env(VSDB_ECO_REPORTS)
+file mkdir $out
+
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+read_db $::env(VSDB_ECO_IN)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(VSDB_DONT_USE)
+source $platform/fastroute.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# slack before
+# Setup is read in the functional mode and hold with both test controls free.
+proc slack_summary {file} {
+  set summary [open $file w]
+  foreach delay {max min} {
+    if {$delay eq "max"} {
+      set_case_analysis 0 [get_ports {test_mode scan_en}]
+    } else {
+      unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+    set count [llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1]]
+    puts $summary [format "%s wns %.1f tns %.1f failing %d" $delay \
+      [expr {[sta::worst_slack_cmd $delay] * 1e12}] [expr {[sta::total_negative_slack_cmd $delay] * 1e12}] $count]
+  }
+  close $summary
+  puts [exec cat $file]
+}
+slack_summary $out/before_$corner.txt
+
+# hold repair
+# Both test controls stay free, so that scan hops are repaired with the functional paths. Setup
+# is protected by repair_timing's own check at this corner, and the SS round checks it.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_cells
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(VSDB_ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
+
+# The SS round also recovers the few setup misses left by the routed parasitics. Buffer removal
+# is off, so that no hold buffer is taken out again.
+if {$corner eq "SS"} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+detailed_placement
+
+# Nets of new, moved and resized cells lose their wires, and the router connects them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco $corner: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $out/route_drc_$corner.rpt -verbose 1
+
+set fill_cells {}
+foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fill_cells ${master}_ASAP7_75t_L
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# slack after, on fresh parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+slack_summary $out/after_$corner.txt
+write_db $::env(VSDB_ECO_OUT)
