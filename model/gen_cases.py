@@ -36,6 +36,8 @@ OP_AXI_RW = 0x12
 OP_SWEEP_CHECK = 0x13
 OP_IRQ_CHECK = 0x14
 OP_SEGMENT = 0x15
+OP_AXI_WRITE_PAIR = 0x16
+OP_AXI_READ_PAIR = 0x17
 OP_TAP_IDCODE = 0x20
 OP_TAP_BYPASS = 0x21
 OP_TAP_BIST_START = 0x22
@@ -278,6 +280,18 @@ class Case:
         expect = self.model.axi_read(addr) & mask
         self.model.axi_write(addr, data, 0xF)
         self._op(OP_AXI_RW, addr | data << 12 | expect << 44 | mask << 76)
+
+    # a second access offered while the first is still held
+    def axi_write_pair(self, first, second, data_first=False, hold=2):
+        for addr, data in (first, second):
+            self.model.axi_write(addr, data, 0xF)
+        payload = first[0] | first[1] << 12 | second[0] << 44 | second[1] << 56 | hold << 88
+        self._op(OP_AXI_WRITE_PAIR, payload, 0, 1 if data_first else 0)
+
+    def axi_read_pair(self, first, second, hold=2):
+        values = [self.model.axi_read(addr) for addr in (first, second)]
+        payload = first | values[0] << 12 | second << 44 | values[1] << 56 | hold << 88
+        self._op(OP_AXI_READ_PAIR, payload)
 
     def counters(self):
         self.axi_read(ADDR_ECC_CORR)
@@ -1065,6 +1079,20 @@ def run_registers(data):
     case.counters()
     case.axi_write(ADDR_IRQ_ENABLE, 0)
     case.irq_check()
+
+    # a second write or read offered while the first one is held
+    case.axi_write_pair((ADDR_CTRL, 0x9), (ADDR_IRQ_ENABLE, 0))
+    case.axi_read(ADDR_CTRL)
+    case.axi_read(ADDR_IRQ_ENABLE)
+    case.axi_write_pair((ADDR_IRQ_ENABLE, 1), (ADDR_CTRL, 0xC), data_first=True, hold=3)
+    case.axi_read(ADDR_IRQ_ENABLE)
+    case.axi_read(ADDR_CTRL)
+    case.axi_write_pair((ADDR_CTRL, 0x3), (ADDR_CTRL, 0x5), hold=1)
+    case.axi_read(ADDR_CTRL)
+    case.axi_write_pair((ADDR_CTRL, 0xE), (ADDR_IRQ_ENABLE, 0xFFFFFFFE), data_first=True, hold=0)
+    case.axi_read_pair(ADDR_CTRL, ADDR_ID, hold=3)
+    case.axi_read_pair(ADDR_ID, ADDR_CTRL, hold=0)
+    case.axi_read_pair(0x020, ADDR_CTRL, hold=1)
 
     # close_idle 0 and 15 under traffic
     for close_idle in (0, 15, 1):

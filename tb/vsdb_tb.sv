@@ -31,6 +31,8 @@ module vsdb_tb;
   localparam logic [7:0] OP_SWEEP_CHECK = 8'h13;
   localparam logic [7:0] OP_IRQ_CHECK = 8'h14;
   localparam logic [7:0] OP_SEGMENT = 8'h15;
+  localparam logic [7:0] OP_AXI_WRITE_PAIR = 8'h16;
+  localparam logic [7:0] OP_AXI_READ_PAIR = 8'h17;
   localparam logic [7:0] OP_TAP_IDCODE = 8'h20;
   localparam logic [7:0] OP_TAP_BYPASS = 8'h21;
   localparam logic [7:0] OP_TAP_BIST_START = 8'h22;
@@ -1200,6 +1202,222 @@ module vsdb_tb;
     axi_busy = 0;
   endtask
 
+  // one axi cycle of the pair tasks, with the handshakes that the next edge makes
+  task automatic pair_cycle(input logic aw_offer, input logic [11:0] addr, input logic w_offer,
+                            input logic [31:0] data, input logic b_ready, output logic aw_taken,
+                            output logic w_taken, output logic b_taken);
+    axi_begin();
+    axi_idle();
+    axi_awvalid = aw_offer;
+    axi_wvalid = w_offer;
+    axi_bready = b_ready;
+    if (aw_offer) begin
+      axi_awaddr = addr;
+    end
+    if (w_offer) begin
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+    end
+    axi_end();
+    aw_taken = aw_offer && axi_awready === 1'b1;
+    w_taken = w_offer && axi_wready === 1'b1;
+    b_taken = b_ready && axi_bvalid === 1'b1;
+  endtask
+
+  // a second write offered while the first one's address (or data) is held alone, in the cycle that
+  // completes the first, while its B response is held back and in the cycle B is accepted
+  task automatic axi_write_pair(input logic [11:0] first_addr, input logic [31:0] first_data,
+                                input logic [11:0] second_addr, input logic [31:0] second_data,
+                                input logic data_first, input int hold);
+    logic [11:0] addrs [2];
+    logic [31:0] datas [2];
+    logic [1:0] aw_done;
+    logic [1:0] w_done;
+    logic aw_taken;
+    logic w_taken;
+    logic b_taken;
+    logic aw_offer;
+    logic w_offer;
+    int aw_index;
+    int w_index;
+    int phase;
+    int n;
+    string held;
+    string channel;
+    string moment;
+    addrs[0] = first_addr;
+    addrs[1] = second_addr;
+    datas[0] = first_data;
+    datas[1] = second_data;
+    aw_done = 0;
+    w_done = 0;
+    held = data_first ? "data" : "address";
+    axi_busy = 1;
+
+    // phases: 0 the first write on its leading channel alone, 1 the second write offered there for hold
+    // cycles, 2 both channels until the first write is complete, 3 its B held back for hold cycles,
+    // 4 B accepted, 5 the rest of the second write
+    phase = 0;
+    n = 0;
+    while (phase < 6) begin
+      aw_index = aw_done[0] ? 1 : 0;
+      w_index = w_done[0] ? 1 : 0;
+      aw_offer = !aw_done[aw_index] && (phase >= 2 || !data_first);
+      w_offer = !w_done[w_index] && (phase >= 2 || data_first);
+      pair_cycle(aw_offer, addrs[aw_index], w_offer, datas[w_index], phase == 4, aw_taken, w_taken, b_taken);
+      if ((aw_taken && aw_index == 1 || w_taken && w_index == 1) && phase < 5) begin
+        channel = aw_taken && aw_index == 1 ? "address" : "data";
+        case (phase)
+          1: moment = {"while the first write's ", held, " was held alone"};
+          2: moment = "in the cycle that completed the first write";
+          3: moment = "while the first write's B response was held back";
+          default: moment = "in the cycle the first write's B response was accepted";
+        endcase
+        report($sformatf("second write's %s taken %s", channel, moment));
+      end
+      if ((phase < 3 || phase == 5) && axi_bvalid === 1'b1) begin
+        report($sformatf("axi_bvalid in phase %0d of a write pair, with no write complete", phase));
+      end
+      if ((phase == 3 || phase == 4) && axi_bvalid !== 1'b1) begin
+        report("the first write's B response dropped before it was accepted");
+      end
+      aw_done[aw_index] = aw_done[aw_index] || aw_taken;
+      w_done[w_index] = w_done[w_index] || w_taken;
+      n++;
+      case (phase)
+        0: if (data_first ? w_done[0] : aw_done[0]) begin
+          phase = hold > 0 ? 1 : 2;
+          n = 0;
+        end
+        1: if (n >= hold) begin
+          phase = 2;
+        end
+        2: if (aw_done[0] && w_done[0]) begin
+          phase = hold > 0 ? 3 : 4;
+          n = 0;
+        end
+        3: if (n >= hold) begin
+          phase = 4;
+        end
+        4: if (b_taken) begin
+          phase = 5;
+        end
+        default: if (aw_done[1] && w_done[1]) begin
+          phase = 6;
+        end
+      endcase
+      if (n > 200) begin
+        fatal($sformatf("axi writes to %h and %h stopped in phase %0d (awready %b wready %b bvalid %b)", first_addr,
+                        second_addr, phase, axi_awready, axi_wready, axi_bvalid));
+      end
+    end
+
+    // B response of the second write
+    n = 0;
+    do begin
+      pair_cycle(0, 0, 0, 0, n >= hold, aw_taken, w_taken, b_taken);
+      n++;
+      if (n > 200) begin
+        fatal($sformatf("no write response for %h", second_addr));
+      end
+    end while (!b_taken);
+    axi_busy = 0;
+  endtask
+
+  // a second read address offered while the first read's R response is held back and in the cycle
+  // it is accepted, then taken once R has been accepted
+  task automatic axi_read_pair(input logic [11:0] first_addr, input logic [31:0] first_value,
+                               input logic [11:0] second_addr, input logic [31:0] second_value,
+                               input int hold);
+    logic second_taken;
+    logic r_taken;
+    int n;
+    axi_busy = 1;
+    n = 0;
+    do begin
+      axi_begin();
+      axi_idle();
+      axi_rready = 0;
+      axi_arvalid = 1;
+      axi_araddr = first_addr;
+      axi_end();
+      if (axi_rvalid === 1'b1) begin
+        report("axi_rvalid before the first read address was taken");
+      end
+      n++;
+      if (n > 200) begin
+        fatal($sformatf("axi read of %h not taken", first_addr));
+      end
+    end while (axi_arready !== 1'b1);
+
+    // R held back for hold cycles, then accepted, with the second address offered throughout
+    second_taken = 0;
+    n = 0;
+    do begin
+      axi_begin();
+      axi_idle();
+      axi_rready = n >= hold;
+      axi_arvalid = !second_taken;
+      axi_araddr = second_addr;
+      axi_end();
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        second_taken = 1;
+        if (axi_rready) begin
+          report($sformatf("second read address %h taken in the cycle the first read's R response was accepted",
+                           second_addr));
+        end else begin
+          report($sformatf("second read address %h taken while the first read's R response was held back",
+                           second_addr));
+        end
+      end
+      if (axi_rvalid !== 1'b1) begin
+        report($sformatf("read of %h: R response dropped before it was accepted", first_addr));
+      end else if (axi_rdata !== first_value) begin
+        report($sformatf("read of %h returned %h, expected %h", first_addr, axi_rdata, first_value));
+      end
+      r_taken = axi_rready && axi_rvalid === 1'b1;
+      n++;
+      if (n > 200) begin
+        fatal($sformatf("no read data for %h", first_addr));
+      end
+    end while (!r_taken);
+
+    // the second read, its address still offered
+    n = 0;
+    while (!second_taken) begin
+      axi_begin();
+      axi_idle();
+      axi_rready = 0;
+      axi_arvalid = 1;
+      axi_araddr = second_addr;
+      axi_end();
+      if (axi_rvalid === 1'b1) begin
+        report("axi_rvalid before the second read address was taken");
+      end
+      second_taken = axi_arready === 1'b1;
+      n++;
+      if (n > 200) begin
+        fatal($sformatf("axi read of %h not taken", second_addr));
+      end
+    end
+    n = 0;
+    do begin
+      axi_begin();
+      axi_idle();
+      axi_rready = n >= hold;
+      axi_end();
+      r_taken = axi_rready && axi_rvalid === 1'b1;
+      if (r_taken && axi_rdata !== second_value) begin
+        report($sformatf("read of %h returned %h, expected %h", second_addr, axi_rdata, second_value));
+      end
+      n++;
+      if (n > 200) begin
+        fatal($sformatf("no read data for %h", second_addr));
+      end
+    end while (!r_taken);
+    axi_busy = 0;
+  endtask
+
   task automatic axi_reset(input int cycles);
     logic [31:0] value;
     int n;
@@ -1704,6 +1922,10 @@ module vsdb_tb;
         end
       end
       OP_AXI_RW: axi_read_write(payload[11:0], payload[43:12], payload[75:44], payload[107:76]);
+      OP_AXI_WRITE_PAIR: axi_write_pair(payload[11:0], payload[43:12], payload[55:44], payload[87:56], flags[0],
+                                        int'(payload[95:88]));
+      OP_AXI_READ_PAIR: axi_read_pair(payload[11:0], payload[43:12], payload[55:44], payload[87:56],
+                                      int'(payload[95:88]));
       OP_SWEEP_CHECK: sweep_check(int'(payload[7:0]));
       OP_SEGMENT: begin_segment(int'(payload[15:0]), payload[47:16], flags[0]);
       OP_IRQ_CHECK: begin
