@@ -7,7 +7,8 @@ SIGNOFF := signoff run signoff/vsdb.toml
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: all ci bench mutants early cases model doc signoff clean picture
+.PHONY: all ci bench mutants early cases model doc signoff final-checks final-scan-shift final-counts \
+  final-clock-skew final-power final-sram-enables handoff clean picture
 
 all: place
 
@@ -39,8 +40,48 @@ doc:
 	mkdir -p build/doc
 	for file in doc/*.rst; do python3 -m docutils --report=2 --halt=2 $$file build/doc/$$(basename $$file .rst).html; done
 
-signoff:
-	$(SIGNOFF)
+# every result from a clean checkout: the flow to GDS with the hold ECO, the signoff command and
+# the project's own checks on the final database
+VSDB_FINAL := $(VSDB_WORK)/results/asap7/vsdb/eco
+
+signoff: eco
+	status=0; \
+	$(SIGNOFF) -j 8 || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	exit $$status
+
+final-checks: check-four-state final-scan-shift final-counts final-clock-skew final-power \
+  final-sram-enables
+
+final-scan-shift: eco
+	python3 checks/scan_shift.py --odb $(VSDB_FINAL)/6_final.odb --chains $(VSDB_RESULTS)/scan_chains.txt
+
+final-counts: eco
+	python3 checks/netlist_counts.py $(VSDB_FINAL)/6_final.odb
+
+final-clock-skew: eco
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit checks/clock_skew.tcl
+
+final-power: eco
+	python3 checks/power.py --netlist $(VSDB_FINAL)/6_final.v --spef $(VSDB_FINAL)/6_final.spef
+
+final-sram-enables: eco
+	python3 checks/sram_enables.py --netlist $(VSDB_FINAL)/6_final.v
+
+# hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and chains
+VSDB_HANDOFF := build/handoff
+handoff: eco
+	mkdir -p $(VSDB_HANDOFF)
+	for corner in SS TT FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_CORNER=$$corner VSDB_HANDOFF=$(VSDB_HANDOFF) \
+	    VSDB_ODB=$(VSDB_FINAL)/6_final.odb VSDB_SPEF=$(VSDB_FINAL)/6_final.spef \
+	    openroad -no_init -threads 4 -exit flow/abstract.tcl || exit 1; \
+	done
+	cp $(VSDB_FINAL)/6_final.gds $(VSDB_HANDOFF)/vsdb.gds
+	cp $(VSDB_FINAL)/6_final.v $(VSDB_HANDOFF)/vsdb.v
+	cp $(VSDB_FINAL)/6_final.spef $(VSDB_HANDOFF)/vsdb.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VSDB_HANDOFF)/
+	cp $(VSDB_RESULTS)/scan_chains.txt $(VSDB_HANDOFF)/
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,7 +1,8 @@
 # hold ECO on the routed database, one corner a round
 # The flow repairs hold with both corners loaded, where the AXI clock takes the slow latency up
 # to its gate at the fast corner as well, so its registers' hold is left out there. Each round
-# here loads one corner, as signoff does, repairs what is left and routes the changed nets.
+# here loads one corner, as signoff does, and repairs what is left. Detailed routing takes over
+# an hour on this block, so only the second round routes, the nets of both rounds at once.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VSDB_CORNER)
 set out $::env(VSDB_ECO_REPORTS)
@@ -89,9 +90,26 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco $corner: [dict size $touched] nets rerouted"
+puts "eco $corner: [dict size $touched] nets to route"
 global_route -end_incremental
-detailed_route -output_drc $out/route_drc_$corner.rpt -verbose 1
+
+# The first round leaves its nets with guides only, and the second routes both rounds' nets.
+if {!$::env(VSDB_ECO_ROUTE)} {
+  write_db $::env(VSDB_ECO_OUT)
+  exit
+}
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "eco: $unrouted nets without wires after detailed routing"
+}
 
 set fill_cells {}
 foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
