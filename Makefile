@@ -40,11 +40,9 @@ doc:
 	mkdir -p build/doc
 	for file in doc/*.rst; do python3 -m docutils --report=2 --halt=2 $$file build/doc/$$(basename $$file .rst).html; done
 
-# every result from a clean checkout: the flow to GDS with the hold ECO, the signoff command and
-# the project's own checks on the final database
-VSDB_FINAL := $(VSDB_WORK)/results/asap7/vsdb/eco
-
-signoff: eco
+# every result from a clean checkout: the flow to GDS, the signoff command and the project's own
+# checks on the final database
+signoff: finish
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) -k final-checks || status=1; \
@@ -53,24 +51,24 @@ signoff: eco
 final-checks: check-four-state final-scan-shift final-counts final-clock-skew final-power \
   final-sram-enables
 
-final-scan-shift: eco
+final-scan-shift: finish
 	python3 checks/scan_shift.py --odb $(VSDB_FINAL)/6_final.odb --chains $(VSDB_RESULTS)/scan_chains.txt
 
-final-counts: eco
+final-counts: finish
 	python3 checks/netlist_counts.py $(VSDB_FINAL)/6_final.odb
 
-final-clock-skew: eco
+final-clock-skew: finish
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit checks/clock_skew.tcl
 
-final-power: eco
+final-power: finish
 	python3 checks/power.py --netlist $(VSDB_FINAL)/6_final.v --spef $(VSDB_FINAL)/6_final.spef
 
-final-sram-enables: eco
+final-sram-enables: finish
 	python3 checks/sram_enables.py --netlist $(VSDB_FINAL)/6_final.v
 
 # hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and chains
 VSDB_HANDOFF := build/handoff
-handoff: eco
+handoff: finish
 	mkdir -p $(VSDB_HANDOFF)
 	for corner in SS TT FF; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_CORNER=$$corner VSDB_HANDOFF=$(VSDB_HANDOFF) \

@@ -13,11 +13,8 @@ check-counts: place
 check-clock-skew:
 	cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit checks/clock_skew.tcl
 
-# final database, after the hold ECO
-VSDB_ECO_FINAL := $(VSDB_WORK)/results/asap7/vsdb/eco
-
 check-power:
-	cd $(VSDB_ROOT) && python3 checks/power.py --netlist $(VSDB_ECO_FINAL)/6_final.v --spef $(VSDB_ECO_FINAL)/6_final.spef
+	cd $(VSDB_ROOT) && python3 checks/power.py --netlist $(VSDB_FINAL)/6_final.v --spef $(VSDB_FINAL)/6_final.spef
 
 check-sram-enables: place
 	cd $(VSDB_ROOT) && python3 checks/sram_enables.py --odb $(VSDB_RESULTS)/3_place.odb

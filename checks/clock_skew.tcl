@@ -8,7 +8,7 @@ file mkdir $work
 # inputs
 # The routed database and its SPEF are the default. Another database is timed with SPEF only when
 # CLOCK_SKEW_SPEF names one, and with placement estimates otherwise.
-set results $root/build/flow/results/asap7/vsdb/eco
+set results $root/build/flow/results/asap7/vsdb/base
 if {[info exists ::env(CLOCK_SKEW_ODB)] && $::env(CLOCK_SKEW_ODB) ne ""} {
   set odb [file normalize $::env(CLOCK_SKEW_ODB)]
   set spef ""

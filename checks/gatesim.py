@@ -8,7 +8,7 @@ import subprocess
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RESULTS = ROOT / "build/flow/results/asap7/vsdb/eco"
+RESULTS = ROOT / "build/flow/results/asap7/vsdb/base"
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms/asap7"
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")

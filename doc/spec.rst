@@ -47,6 +47,14 @@ The design stays about 6% above the plan at synthesis and about 19% above it
 once taps, port buffers and repair buffers are placed (56,982 instances), with
 no function cut. The runs are recorded in runs/.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6230490 ("ECC status on the free clock, scan chains
+gate by gate, capped hold repair"). From then on an RTL change needs a reason
+from a report, a review or a failing test, written in its commit message. The
+outline is fixed with the RTL, at the figures of section Outline.
+
 
 Pipeline
 ========
@@ -692,19 +700,23 @@ to the core, which is rounded up to whole sites and rows. A margin of 1.08 um on
 every side gives the die. The first estimate was 12,300 flops at 0.36 um²
 (4,430 um²) and 35,000 other cells at 0.09 um² (3,150 um²), with 2,650 um² of
 macros. The implemented figures are from the first placement (run place-06 in
-runs/):
+runs/) and from the netlist of the RTL freeze (run route-01):
 
-===========  ==============  ===================================================
-item         plan            first placement
-===========  ==============  ===================================================
-cell area    7,580 um²       8,097 um², scan flops included
-macro area   2,650 um²       2,647 um²
-core         153 x 127 um    156.006 x 130.140 um (1.199:1)
-die                          158.166 x 132.300 um (1.196:1)
-utilization  52.6%           52.9% at floorplan, 54.4% placed
-===========  ==============  ===================================================
+===========  ==============  ============================  ============================
+item         plan            first placement               RTL freeze
+===========  ==============  ============================  ============================
+cell area    7,580 um²       8,097 um², scan flops         8,091 um², scan flops
+                             included                      included
+macro area   2,650 um²       2,647 um²                     2,647 um²
+core         153 x 127 um    156.006 x 130.140 um          155.952 x 130.140 um
+                             (1.199:1)                     (1.198:1)
+die                          158.166 x 132.300 um          158.112 x 132.300 um
+                             (1.196:1)                     (1.195:1)
+utilization  52.6%           52.9% at floorplan, 54.4%     52.9% at floorplan, 54.5%
+                             placed                        placed
+===========  ==============  ============================  ============================
 
-The outline is fixed from the netlist at RTL freeze.
+The outline of the RTL freeze is fixed.
 
 Placement
 ---------
