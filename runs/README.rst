@@ -71,8 +71,37 @@ core area. Runs that decided something have a record beside this file.
      - no route
      - 20,303
      - 11,255 hold buffers added
+   * - cts-03a
+     - commit 76afcc4 (reset and commit input registered)
+     - clock tree, stopped at the hold buffer cap
+     - -42.2 before repair
+     - -85.8 before repair
+     - -35.3 after 7,221 buffers
+     - no global route
+     - no route
+     - 20,296
+     - 50,979 synthesized
+   * - cts-03c
+     - commit 6230490 (ECC status on the free clock, chains gate by gate)
+     - clock tree
+     - -13.3 (SS alone)
+     - -28.6
+     - -54.9 at SS, -53.3 at FF (AXI and TAP paths, vrf_rsp_data at FF)
+     - no global route
+     - no route
+     - 20,296
+     - 3,073 hold buffers added
+   * - grt-01
+     - commit 6230490
+     - global route
+     - -6.7 (SS alone)
+     - -12.9
+     - -46.7 at SS, -30.6 at FF, all on axi_clk
+     - 0
+     - no route
+     - 20,296
+     - 184 hold buffers added
 
-No run has reached global routing yet, so there is no overflow or DRC figure.
 
 Records:
 
@@ -81,4 +110,5 @@ Records:
 - ``place-06.rst``: the four-line window, floorplan and scan checks, early sign-off
 - ``cts-01.rst``: first trial of the clock tree stage
 - ``cts-02.rst``: the clock tree stage with its own settings, not yet closed
+- ``cts-03.rst``: the clock tree and global route after the RTL changes of cts-02 (runs cts-03a to c and grt-01)
 - ``bench-01.rst``: bench, coverage and mutants
