@@ -64,7 +64,9 @@ or flow run that covers each case.
      - high
      - Every block gate above a macro or vsdb_mbist is also enabled while BIST
        runs, and each macro's own gate takes its enable after the BIST mux.
-     - bench run bist on the RTL; on the final netlist not run yet
+     - bench run bist on the RTL, and in signoff's gatesim on the netlist of the
+       global-route database (run grt-01); on the final netlist in the whole
+       signoff run (runs/README.rst)
    * - R6
      - Return-bus valid in cycles t and t + 4 only. A block gate enabled by
        lrb_in_valid kept the second stage from loading, so the beat left in
@@ -80,7 +82,8 @@ or flow run that covers each case.
      - medium
      - Rows from 33% to 90% of the width (87.2 um), with the return-bus pins
        moved to the same span.
-     - placement run place-06 (flow/check_placed.py: macros, channels, pin sides)
+     - placement runs place-06 and grt-01 (flow/check_placed.py: macros,
+       channels, pin sides), in CI on every landing
    * - R8
      - M6 and M8 are both horizontal in ASAP7, and the grid had no M7 straps to
        join them. A sheet model of the nine-bump checkerboard with 29.5 mW of
@@ -90,7 +93,9 @@ or flow run that covers each case.
      - M7 straps join M6 to M8. The M5 to M9 straps are sized from a drop budget
        per layer for this bump map, each macro row reaches bumps of both rails,
        and the drop is estimated at placement before routing.
-     - IR estimate at placement in run place-06 (VDD 1.46%, VSS 1.83%); signoff's ir on the routed block not run yet
+     - IR estimate at placement (runs place-06 and grt-01: VDD 1.47%, VSS
+       2.06% with 15 mW of cells, 2.10% and 2.46% with 35 mW), then signoff's ir
+       on the routed block in the whole signoff run
    * - R9
      - axi_aclken with 800 ps of input delay. The AXI gate samples it at every
        core_clk edge, which left about 125 ps after gate setup and uncertainty,
@@ -99,7 +104,8 @@ or flow run that covers each case.
      - medium
      - axi_aclken is a core_clk input with 400 ps (40%), and the AXI gate is
        placed beside the AXI registers.
-     - signoff early on the placed database of run place-06 (sdc, constrained)
+     - signoff early on the placed database in CI (sdc, constrained), and the
+       slack of the routed block in the whole signoff run
    * - R10
      - A store behind a fence with lines open. The fence closes left one a cycle
        through one FIFO port while a later full line closed at once through the
