@@ -65,7 +65,8 @@ while stack:
     gated_nets.add(net)
     for name, pin in loads.get(net, []):
         cell, pins = instances[name]
-        if cell_kind(cell) in ("buffer", "inverter") and pin == "A":
+        # the clock tree's dummy loads leave Y open
+        if cell_kind(cell) in ("buffer", "inverter") and pin == "A" and "Y" in pins:
             stack.append(pins["Y"])
 
 flops = [pins for cell, pins in instances.values() if cell_kind(cell) in ("rise", "fall", "plain_flop")]

@@ -183,7 +183,12 @@ def sta(load, saif, args, work):
         annotated = int(re.search(r"^saif\s+(\d+)", output, re.M).group(1))
         unannotated = int(re.search(r"^unannotated\s+(\d+)", output, re.M).group(1))
         drivers = output.split("parasitic annotation", 1)[1].split("Annotated", 1)[0]
-        bare = [line.strip() for line in drivers.splitlines() if "/" in line]
+        # Tie cells (outputs H and L) hold a constant, and the clock tree's dummy loads (clkload*)
+        # drive no pin, so neither output net has wires or parasitics. They are counted apart.
+        unannotated_outputs = [line.strip() for line in drivers.splitlines() if "/" in line]
+        ties = [pin for pin in unannotated_outputs
+                if pin.rsplit("/", 1)[1] in ("H", "L") or pin.startswith("clkload")]
+        bare = [pin for pin in unannotated_outputs if pin not in ties]
         listed, rest = output.split("Unannotated pins:", 1)[1].split("power groups", 1)
         groups_text, macro_text = rest.split("macro instances", 1)
         groups = json.loads(groups_text)
@@ -198,6 +203,7 @@ def sta(load, saif, args, work):
     macro_power = sum(float(row[3]) for row in macro_rows)
     return {"total": total, "macros": macro_power, "cells": total - macro_power, "groups": groups,
             "annotated": annotated, "unannotated": unannotated, "seconds": seconds, "bare": bare,
+            "ties": len(ties),
             "listed": [line.strip().replace("\\", "").rsplit("/", 1) for line in listed.splitlines() if "/" in line]}
 
 
@@ -305,7 +311,7 @@ if results:
                            for group in ("Sequential", "Combinational", "Clock", "Macro"))
         print(f"{load}: groups (mW) {groups}; {result['annotated']} pins annotated from the activity file, "
               f"{result['unannotated']} not (ports, macro pins, open outputs); {len(result['bare'])} cell outputs "
-              f"without parasitics; report {result['seconds']:.0f} s")
+              f"without parasitics besides {result['ties']} tie cell and dummy load outputs; report {result['seconds']:.0f} s")
         if result["annotated"] < MIN_ANNOTATED * saifs[load][1]:
             problems.append(f"{load}: only {result['annotated']} of {saifs[load][1]} cell pins annotated")
         if result["bare"] and not args.no_spef:
