@@ -64,9 +64,8 @@ or flow run that covers each case.
      - high
      - Every block gate above a macro or vsdb_mbist is also enabled while BIST
        runs, and each macro's own gate takes its enable after the BIST mux.
-     - bench run bist on the RTL, and in signoff's gatesim on the netlist of the
-       global-route database (run grt-01); on the final netlist in the whole
-       signoff run (runs/README.rst)
+     - bench run bist on the RTL, and in signoff's gatesim on the final netlist
+       (run route-01)
    * - R6
      - Return-bus valid in cycles t and t + 4 only. A block gate enabled by
        lrb_in_valid kept the second stage from loading, so the beat left in
@@ -95,7 +94,8 @@ or flow run that covers each case.
        and the drop is estimated at placement before routing.
      - IR estimate at placement (runs place-06 and grt-01: VDD 1.47%, VSS
        2.06% with 15 mW of cells, 2.10% and 2.46% with 35 mW), then signoff's ir
-       on the routed block in the whole signoff run
+       on the routed block (run route-01: VSS 2.90%, VDD 2.57%, still over the
+       limit, with 36.7 mW of cells at full load)
    * - R9
      - axi_aclken with 800 ps of input delay. The AXI gate samples it at every
        core_clk edge, which left about 125 ps after gate setup and uncertainty,
@@ -105,7 +105,7 @@ or flow run that covers each case.
      - axi_aclken is a core_clk input with 400 ps (40%), and the AXI gate is
        placed beside the AXI registers.
      - signoff early on the placed database in CI (sdc, constrained), and the
-       slack of the routed block in the whole signoff run
+       slack of the routed block (run route-01, setup met)
    * - R10
      - A store behind a fence with lines open. The fence closes left one a cycle
        through one FIFO port while a later full line closed at once through the

@@ -5,7 +5,7 @@ Runs
 Each row is a run of the flow from a committed state of the repository. Placement timing is at
 the SS corner with the functional constraints as committed (5% OCV, 10% on the macros, 30 ps
 setup and 8 ps hold uncertainty), ideal clocks and placement parasitics, from ``make timing``.
-Clock-tree timing is with the built tree and placement parasitics. Area is the
+Clock-tree timing is with the built tree and placement parasitics, and route-01's is signoff's, with extracted parasitics. Area is the
 core area. Runs that decided something have a record beside this file.
 
 .. list-table::
@@ -101,6 +101,16 @@ core area. Runs that decided something have a record beside this file.
      - no route
      - 20,296
      - 184 hold buffers added
+   * - route-01
+     - commit 6230490
+     - detailed route, GDS, whole signoff run
+     - +1.6 (signoff, SS)
+     - 0
+     - -59.6 at SS, -27.6 at FF (func); -357.8 at SS (shift)
+     - 0
+     - 0 router markers, DRC pass
+     - 20,296
+     - 57,852 standard cells, 546 mm of wire
 
 
 Records:
@@ -111,4 +121,5 @@ Records:
 - ``cts-01.rst``: first trial of the clock tree stage
 - ``cts-02.rst``: the clock tree stage with its own settings, not yet closed
 - ``cts-03.rst``: the clock tree and global route after the RTL changes of cts-02 (runs cts-03a to c and grt-01)
+- ``route-01.rst``: detailed routing, GDS and the first whole signoff run
 - ``bench-01.rst``: bench, coverage and mutants

@@ -7,51 +7,52 @@ whole lines to the L1D, one a cycle. It is a flat ASAP7 block at 1.0 GHz with 13
 instance beside each vector core. The specification is doc/spec.rst, the ports and registers are
 in doc/interface.rst, and doc/integration.rst has the notes for chip integration.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The placed block at the RTL freeze (run grt-01's placement), 158 x 132 um, coloured by unit:
-commit queue grey, sequencer red-orange, ECC pink, align purple, window green, line store teal,
-drain blue, return bus yellow, AXI registers red, other cells light grey, macros dark grey. The
-queue macros stand in the north-west corner and the ten line macros in two rows against the north
-and south edges.
+The routed block (run route-01), 158 x 132 um, signal layers M2 to M7: M2 light blue, M3 blue, M4
+green, M5 orange, M6 pink, M7 violet. The ten line macros stand in two rows against the north and
+south edges and the three queue macros in the north-west corner; the vertical band in the middle
+is the return bus crossing on M5 and M7. runs/placed.png shows the placement coloured by unit.
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core_clk at SS, placed, ideal clocks | 1.0 ns, within 50 ps | setup +64.8 ps, hold +11.0 ps | grt-01 (placement) |
-| setup, SS, after global route | no negative slack | -6.7 ps on 2 port paths, one corner a session | grt-01 |
-| hold, SS and FF, after global route | no negative slack | -46.7 ps at SS, -30.6 ps at FF, only on axi_clk | grt-01 |
-| setup and hold, every mode, SS and FF, routed | no negative slack | not measured yet (detailed routing running) | |
+| setup, func and bist at SS, routed | no negative slack | +1.6 ps; shift +4.95 ns | route-01, signoff slack |
+| hold, every mode, SS and FF, routed | no negative slack | func and bist -59.6 ps at SS (22 endpoints), -27.6 ps at FF (34); shift -357.8 ps at SS (23) | route-01, signoff slack |
+| slew | 0.32 ns | 53 pins over at SS, worst 0.436 ns at a macro clock gate | route-01, signoff electrical |
+| routing, DRC, LVS, antenna | clean | 0 router markers, DRC and LVS pass, no antenna rules in the kit | route-01 |
+| equivalence, gate-level bench, crossings | pass | pass (final netlist against the synthesized netlist and the RTL) | route-01 |
 | aligned LMUL-8 store | 8 cycles | 8.00 | bench-01, throughput |
 | unaligned LMUL-8 store | 9 cycles | 9.00 | bench-01, throughput |
 | commit to first drained line | 13 cycles | 12 | bench-01, latency |
-| cells | about 48,000 | 50,979 synthesized, 56,788 placed instances | grt-01 |
-| outline | 1.2:1 at 53% | core 155.952 x 130.140 um (1.198:1), 52.9% at floorplan, 54.5% placed | grt-01 |
-| scan chains | at most 16, within 10% | 16 chains of 822 to 823 flops, shifted through in simulation | grt-01, check-scan-shift |
+| cells | about 48,000 | 50,979 synthesized, 57,852 standard cells routed | route-01 |
+| outline | 1.2:1 at 53% | core 155.952 x 130.140 um (1.198:1), 52.9% at floorplan | grt-01 |
+| scan chains | at most 16, within 10% | 16 chains of 822 to 823 flops, shifted through the final netlist | route-01, final-checks |
 | control outputs after reset | never unknown | none unknown over 400 cycles (Icarus) | check-four-state |
-| flops behind a clock gate | at least 92% | 98.90% placed | grt-01, check-counts |
-| SLVT cells | at most 35% | 0 of 52,215 placed | grt-01, check-counts |
-| clock skew, core_clk and axi_clk | 100 ps (doc/spec.rst) | core_clk 77.8 ps at SS; one macro read clock 16.5 ps after the register mean | cts-03c, check-clock-skew |
-| idle power | at most 15% of full load | 7.1% on the clock-tree netlist without extraction (estimate) | check-power, development run |
-| partial-load power | at most 40% of full load | 30.7% on the clock-tree netlist without extraction (estimate) | check-power, development run |
-| SRAM enables | none in idle, line macros only when written or read | no violation in 12 runs of the placed netlist | check-sram-enables |
-| static IR drop at full load | 2.4% a rail | estimate 1.47% VDD, 2.06% VSS with 15 mW of cells; 2.10% and 2.46% with 35 mW | grt-01 placement, make ir |
-| BIST through the TAP | passes on the final netlist | passes on the RTL | bench-01, bist |
-| coverage | 90% of lines and branches | 100% and 99.5% | bench-01 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | bench, commit 15fe54e |
+| flops behind a clock gate | at least 92% | 98.90% (13,021 of 13,166), final netlist | route-01, final-checks |
+| SLVT cells | at most 35% | 0.77% (443 of 57,852), final netlist | route-01, final-checks |
+| clock skew and insertion, core_clk | 100 ps, macros by the register mean | 87.7 ps at SS (499.7 to 587.4 ps); one macro read clock 15.5 ps late | route-01, final-checks |
+| idle power | at most 15% of full load | 2.649 mW, 7.2% | route-01, check-power |
+| partial-load power | at most 40% of full load | 11.326 mW, 30.9% | route-01, check-power |
+| full-load power | reference | 36.652 mW of standard cells, 49.4 mW of macros (estimate) | route-01, check-power |
+| SRAM enables | none in idle, line macros only when written or read | no violation in 12 runs of the final netlist | route-01, final-checks |
+| static IR drop at full load | 2.4% a rail | VSS 2.90%, VDD 2.57% (estimate) | route-01, signoff ir |
+| BIST through the TAP | passes on the final netlist | passes (signoff gatesim) | route-01 |
+| coverage | 90% of lines and branches | 100% and 99.5% | route-01 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route-01 |
 
-The IR figures are estimates with cell power spread by area; the development power runs put
-full-load cell power near 35 mW rather than the planned 15 mW. Macro timing rests on the kit's
-typical-only SRAM views with a 10% derate, so every path through a macro is an estimate.
+Macro timing and power rest on the kit's typical-only SRAM views (timing with a 10% derate), so
+every path through a macro, the macro power and the IR figures are estimates.
 
 ## Status
 
 The RTL is frozen at commit 6230490 (doc/spec.rst, section RTL freeze); after it an RTL change
-needs a reason from a report, a review or a failing test in its commit message. The flow runs
-from synthesis through the clock tree and global routing (runs/cts-03.rst); detailed routing of
-that database was still running when this was written, so there is no GDS and no whole signoff
-run yet. The design is not signed off. Every open item stands in signoff/pending with its figure.
+needs a reason from a report, a review or a failing test in its commit message. The flow runs from
+synthesis to a routed GDS (runs/route-01.rst), and the whole signoff run on it is recorded in
+runs/signoff.csv. The design is not signed off: hold, slew and IR drop fail, and so does the own
+clock skew check. Every open item stands in signoff/pending with its figure. The hold ECO
+(make eco, flow/eco.tcl) is written but has not run.
 
 Known weaknesses:
 
@@ -63,15 +64,14 @@ Known weaknesses:
 - Two mutants survive in control logic, a power-saving enable of the residual register and the
   reset term of the drain clock gate's enable; runs/bench-01.rst explains why no port shows them.
 - The TAP's BIST start toggle has no reset, so BIST cannot be started in a four-state simulation.
-- The AXI registers are clocked about 78 ps after the core registers, so paths from the core into
-  them miss hold in a single-corner session; the flow's own sessions load both corners, where the
-  AXI clock's latency mixes them, so those paths are left to the hold ECO (flow/eco.tcl), which
-  has not run yet.
+- The AXI registers are clocked about 74 ps after the core registers, and the flow's sessions,
+  which load both corners, leave their hold out, so paths into them miss hold.
 - The workload run takes half its masks from registers that include an all-zero pattern, so about
   one store in 32 writes no line; full-load power is slightly low and both power ratios slightly
   pessimistic.
-- Detailed routing of this block takes over two hours on eight threads; after three iterations
-  about 3,000 violations remained, mostly end-of-line keep-out and spacing on M2 to M4.
+- Detailed routing takes four and a half hours on eight threads (runs/route-01.rst).
+- The outline is fixed at the RTL freeze in the documents, but the flow still derives it from the
+  netlist, which gives the same figures for the frozen RTL.
 
 The design is flat, so no flat-timing script across levels is needed.
 
@@ -89,7 +89,7 @@ The design is flat, so no flat-timing script across levels is needed.
 | `make signoff` | the flow to GDS, the whole signoff run and every own check on the final database |
 | `make final-checks` | the own checks on the final database: four-state, scan shift, gating and SLVT shares, clock skew, power, SRAM enables |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and chains in build/handoff |
-| `make picture` | runs/placed.png from the placed database |
+| `make picture` | runs/placed.png from the placed database; flow/gds_picture.py draws runs/routed.png from the GDS |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | the rumur ordering models, outside CI |
 | `make doc` | builds the documents with docutils |
