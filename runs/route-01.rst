@@ -59,9 +59,19 @@ checks, in the tool's words where they failed::
             fail drop/VSS: 2.8987 % (at most 2.4), 20.3 mV at u_line_store.u_data3.u_macro (135.164, 15.024)
             fail drop/VDD: 2.5707 % (at most 2.4), 18 mV at u_line_store.u_data0.u_macro (83.084, 15.024)
 
-Every other check (antenna, placement, structure, lvs, crossings, grid, parasitics, corners,
-equiv, power, macros, routing, gatesim, drc, rtl) found nothing, and failed only on its own row of
-signoff/pending, which the run had no longer any use for; those rows are removed. Setup is met in
+    OPEN  clocks       30 of 33 items passed
+            fail slew/func/TT: 68.397 ps (at most 60), u_drain.fifo[1][1358]$_DFFE_PP_/CLK; 10 of 13168 pins over
+    SIGNOFF FAIL vsdb (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings,
+      placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, sdc,
+      constrained, exceptions, record; open: ir, slack, clocks, electrical; not applicable: frozen,
+      rebuilt, levels, faults
+
+Every check listed as failed (gatesim to record) found nothing in the design and failed only on
+its own row of signoff/pending, written before any routed database existed; those rows are now
+removed, so the open items are ir, slack, clocks and electrical. The run took 30 minutes on eight
+jobs, most of it in the three timing audits (sdc, constrained, exceptions). Its figures are in
+runs/signoff.csv (power_mw 113.37 at TT with the macros' stated power, setup_slack_ns +0.0016,
+hold_slack_ns -0.358). Setup is met in
 every mode and corner, with +1.6 ps at SS in func and bist. gatesim passes every bench run on the
 synthesized and the final netlist, the BIST run through the TAP included. The router's checker
 finds no marker. The DRC deck ran on 45 of the die's 224 windows and found nothing in a judged

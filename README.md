@@ -20,7 +20,7 @@ is the return bus crossing on M5 and M7. runs/placed.png shows the placement col
 | --- | --- | --- | --- |
 | setup, func and bist at SS, routed | no negative slack | +1.6 ps; shift +4.95 ns | route-01, signoff slack |
 | hold, every mode, SS and FF, routed | no negative slack | func and bist -59.6 ps at SS (22 endpoints), -27.6 ps at FF (34); shift -357.8 ps at SS (23) | route-01, signoff slack |
-| slew | 0.32 ns | 53 pins over at SS, worst 0.436 ns at a macro clock gate | route-01, signoff electrical |
+| slew | 0.32 ns, clock pins 60 ps at TT | 53 pins over at SS, worst 0.436 ns at a macro clock gate; 10 clock pins at 68.4 ps | route-01, signoff electrical and clocks |
 | routing, DRC, LVS, antenna | clean | 0 router markers, DRC and LVS pass, no antenna rules in the kit | route-01 |
 | equivalence, gate-level bench, crossings | pass | pass (final netlist against the synthesized netlist and the RTL) | route-01 |
 | aligned LMUL-8 store | 8 cycles | 8.00 | bench-01, throughput |
@@ -50,8 +50,9 @@ every path through a macro, the macro power and the IR figures are estimates.
 The RTL is frozen at commit 6230490 (doc/spec.rst, section RTL freeze); after it an RTL change
 needs a reason from a report, a review or a failing test in its commit message. The flow runs from
 synthesis to a routed GDS (runs/route-01.rst), and the whole signoff run on it is recorded in
-runs/signoff.csv. The design is not signed off: hold, slew and IR drop fail, and so does the own
-clock skew check. Every open item stands in signoff/pending with its figure. The hold ECO
+runs/signoff.csv. The whole run ended in SIGNOFF FAIL only because rows of signoff/pending written before routing no
+longer applied; with them removed, hold, slew (data and clock pins) and IR drop stay open, and the
+own clock skew check fails. The design is not signed off. Every open item stands in signoff/pending with its figure. The hold ECO
 (make eco, flow/eco.tcl) is written but has not run.
 
 Known weaknesses:
