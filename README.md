@@ -23,13 +23,13 @@ is the return bus crossing on M5 and M7. runs/placed.png shows the placement col
 | slew | 0.32 ns, clock pins 60 ps at TT | 53 pins over at SS, worst 0.436 ns at a macro clock gate; 10 clock pins at 68.4 ps | route-01, signoff electrical and clocks |
 | routing, DRC, LVS, antenna | clean | 0 router markers, DRC and LVS pass, no antenna rules in the kit | route-01 |
 | equivalence, gate-level bench, crossings | pass | pass (final netlist against the synthesized netlist and the RTL) | route-01 |
-| aligned LMUL-8 store | 8 cycles | 8.00 | bench-01, throughput |
-| unaligned LMUL-8 store | 9 cycles | 9.00 | bench-01, throughput |
-| commit to first drained line | 13 cycles | 12 | bench-01, latency |
+| aligned LMUL-8 store | 8 cycles | 8.00 | route-01 (bench throughput) |
+| unaligned LMUL-8 store | 9 cycles | 9.00 | route-01 (bench throughput) |
+| commit to first drained line | 13 cycles | 12 | route-01 (bench latency) |
 | cells | about 48,000 | 50,979 synthesized, 57,852 standard cells routed | route-01 |
 | outline | 1.2:1 at 53% | core 155.952 x 130.140 um (1.198:1), 52.9% at floorplan | grt-01 |
 | scan chains | at most 16, within 10% | 16 chains of 822 to 823 flops, shifted through the final netlist | route-01, final-checks |
-| control outputs after reset | never unknown | none unknown over 400 cycles (Icarus) | check-four-state |
+| control outputs after reset | never unknown | none unknown over 400 cycles (Icarus) | route-01, final-checks |
 | flops behind a clock gate | at least 92% | 98.90% (13,021 of 13,166), final netlist | route-01, final-checks |
 | SLVT cells | at most 35% | 0.77% (443 of 57,852), final netlist | route-01, final-checks |
 | clock skew and insertion, core_clk | 100 ps, macros by the register mean | 87.7 ps at SS (499.7 to 587.4 ps); one macro read clock 15.5 ps late | route-01, final-checks |
@@ -41,6 +41,11 @@ is the return bus crossing on M5 and M7. runs/placed.png shows the placement col
 | BIST through the TAP | passes on the final netlist | passes (signoff gatesim) | route-01 |
 | coverage | 90% of lines and branches | 100% and 99.5% | route-01 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route-01 |
+
+Runs grt-01 and route-01 are the flow of commit 6230490 (RTL and flow scripts); route-01's signoff
+figures come from the whole run with the configuration of commit 1404ac8 and the bench of commit
+15fe54e, and its own-check figures from the scripts of commit 089d804. runs/README.rst lists every
+run with its commit.
 
 Macro timing and power rest on the kit's typical-only SRAM views (timing with a 10% derate), so
 every path through a macro, the macro power and the IR figures are estimates.
