@@ -3,6 +3,8 @@
   "files": [
     "rtl/vsdb_pkg.sv",
     "rtl/vsdb_clock_gate.sv",
+    "rtl/vsdb_macro_clock_gate.sv",
+    "rtl/vsdb_observe_xor.sv",
     "rtl/vsdb_sync.sv",
     "rtl/vsdb_sram_64x64.sv",
     "rtl/vsdb_sram_32x46.sv",

@@ -172,7 +172,7 @@ def netlist_cells(netlist):
 
 def write_models(netlist, path):
     used = netlist_cells(netlist)
-    own = {"ICGx1_ASAP7_75t_L"} | set(MACROS)
+    own = {"ICGx1_ASAP7_75t_L", "ICGx5_ASAP7_75t_L"} | set(MACROS)
     needed = sorted(cell for cell in used if re.search(r"_ASAP7_75t_\w+$", cell) and cell not in own)
     unknown = sorted(cell for cell in used - own if cell not in needed and cell != "vsdb")
     if unknown:
@@ -252,7 +252,7 @@ def build(netlist, ports, work, timeout):
     write_models(netlist, models)
     top = work / f"{TOP}.sv"
     top.write_text(top_text(ports))
-    sources = [models, ROOT / "rtl/models/ICGx1_ASAP7_75t_L.v"]
+    sources = [models, ROOT / "rtl/models/ICGx1_ASAP7_75t_L.v", ROOT / "rtl/models/ICGx5_ASAP7_75t_L.v"]
     sources += [ROOT / f"rtl/models/{name}.v" for name in MACROS]
     sources += [netlist, ROOT / "tb/vsdb_tb.sv", top]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", TOP,

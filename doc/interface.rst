@@ -889,16 +889,36 @@ macro    contents
 BIST
 ----
 
-A start request crosses from jtag_tck to core_clk through a synchronizer and is
-accepted only while test_mode is 1 and no run is in progress. The request is a
-toggle flop in the jtag_tck domain, and it has no reset, because a reset would
-look like a request. In a four-state simulation it starts unknown, so no run
-can be started there. A run takes 391 core cycles (vsdb specification, section
-Scan and BIST). running is set while it runs, and done and the fail flags are
-set at its end and stay until the next accepted start or a core reset. A
-macro's fail flag is set when any read of the run returns a word other than the
-one written. The status bits cross to jtag_tck each through its own
-synchronizer and are also visible in STATUS.
+BIST is run with test_mode at 1, in this sequence:
+
+#. Reset the TAP once after power-up, with jtag_trst_n or five rising edges of
+   jtag_tck with jtag_tms high.
+#. Load MBIST_CTRL (0b1000) into the instruction register.
+#. Scan a 1 through the 1-bit data register. The run is requested at
+   Update-DR.
+#. Load MBIST_STATUS (0b1001) and scan its 16 bits until a capture shows done
+   at 1, then scan once more. The fail flags of that last capture give the
+   result, because the first capture with done at 1 can miss a fail flag set in
+   the last cycles of the run.
+
+A run takes 391 core cycles (vsdb specification, section Scan and BIST).
+running is set while it runs, and done and the fail flags are set at its end
+and stay until the next accepted start or a core reset. A macro's fail flag is
+set when any read of the run returns a word other than the one written. The
+status bits cross to jtag_tck each through its own synchronizer and are also
+visible in STATUS.
+
+The request is a level in the jtag_tck domain. It is cleared in
+Test-Logic-Reset and at every Capture-DR, and at Update-DR of MBIST_CTRL it
+takes the scanned bit. It is therefore low for at least two jtag_tck cycles
+before each Update-DR, and every scan of a 1 raises it again. The level crosses
+to core_clk through a synchronizer, and a run starts at its rising edge when
+test_mode is 1 and no run is in progress. A rising edge that is not accepted
+is dropped, not kept. Scanning a 0 requests nothing. A TAP reset only lowers
+the level, so it never starts or stops a run, and a core reset with the level
+high starts nothing, because the edge detector on core_clk has no reset. A
+BIST can therefore be started from any power-up state, and in a four-state
+simulation the level is known from the first TAP reset.
 
 A run writes every word of every macro, so it is started with the block empty
 and no traffic.

@@ -539,9 +539,11 @@ placed instances, with taps, end caps, port and repair buffers  56,982
 ==============================================================  ======
 
 Kit cells are used only inside wrappers: vsdb_clock_gate (ICGx1_ASAP7_75t_L),
-vsdb_sync (two flops a bit, no reset), vsdb_sram_64x64 and vsdb_sram_32x46 (the
-macro with its BIST input mux and read and write clock gates). The wrappers'
-macro enables are ANDed with the inverse of scan_en. The behavioural models of
+vsdb_macro_clock_gate (ICGx5_ASAP7_75t_L), vsdb_observe_xor
+(XOR2x1_ASAP7_75t_L), vsdb_sync (two flops a bit, no reset), vsdb_sram_64x64
+and vsdb_sram_32x46 (the macro with its BIST input mux, read and write clock
+gates and capture observation register). The wrappers' macro
+enables are ANDed with the inverse of scan_en. The behavioural models of
 fakeregfile_64x64 and fakeregfile_32x46 are written for this block, because the
 kit's models do not have the macros' ports. A read and a write of one address
 at one edge returns the old data and is an assertion failure in the models.
@@ -608,8 +610,9 @@ jtag_tck    20 ns   TAP
 ==========  ======  ===============================================================
 
 The BIST status (running, done and 13 fail flags) passes a vsdb_sync a bit on
-its way to the TAP. A start request travels the other way as a toggle flop in
-the TCK domain, which passes a vsdb_sync and is edge-detected on core_clk.
+its way to the TAP. A start request travels the other way as a level in the
+TCK domain (u_tap.start_level), which passes a vsdb_sync and starts a run at
+its rising edge on core_clk.
 
 
 Resets
@@ -683,8 +686,9 @@ bist   1          0        clocks as in func, macro inputs from vsdb_mbist while
 
 test_mode is static. Scan capture uses the bist pin settings with BIST idle.
 The select of the macros' BIST input mux is bist_active, a flop of vsdb_mbist,
-and not test_mode, so capture exercises the functional leg of the mux. A BIST
-start is accepted only while test_mode is 1.
+and not test_mode, so capture exercises the functional leg of the mux, and the
+observation registers of the macro wrappers capture the mux outputs (section
+Scan and BIST). A BIST start is accepted only while test_mode is 1.
 
 
 Floorplan
@@ -803,6 +807,30 @@ register-group gates                                      115
 all                                                       144
 ========================================================  =====
 
+The macro port gates are ICGx5_ASAP7_75t_L (vsdb_macro_clock_gate), and every
+other gate is ICGx1_ASAP7_75t_L (vsdb_clock_gate). A port gate drives one macro clock
+pin of 25 fF, about 27 fF with a few micrometres of wire. The SS and TT
+Liberty tables give these rise transitions into 27 fF at 20 ps of input
+transition, against the clock pin limits of 320 ps at SS and 60 ps at TT:
+
+===========  =======  =======  ============
+cell         SS       TT       area
+===========  =======  =======  ============
+ICGx1        314 ps   202 ps   0.262 um²
+ICGx4        83 ps    54 ps    0.306 um²
+ICGx5        70 ps    46 ps    0.321 um²
+===========  =======  =======  ============
+
+ICGx4 would leave 6 ps at TT. ICGx5 stays under 60 ps at TT up to about
+36 fF, so it still meets the limit with some 10 fF of wire. Its clock pin
+loads the tree as much as that of ICGx1 (2.1 fF at SS). The DC cells of the
+family have 2.7 times that pin load and more than twice the area.
+
+Every macro wrapper also has an observation gate (u_observe_gate, ICGx1)
+enabled by test_mode, with scan_en as its test enable, for its capture
+observation register (section Scan and BIST). These 13 gates are closed in
+func, so their flops count as gated.
+
 Every block gate above a macro is also enabled while BIST runs, and each
 macro's own read and write gates take their enables after the BIST input mux,
 so the macros are clocked in bist mode. vsdb_mbist, the synchronizers, the
@@ -885,8 +913,58 @@ flop replacement joins it to scan_en. In shift, scan_en therefore forces every
 clock gate outside the macro wrappers on. The macro port gates keep their test
 enable low and take only the macro enables, which scan_en holds low, so the
 macros are neither clocked nor accessed in shift. The macros are not on scan.
-Their inputs after the BIST mux are observed by no scan flop, so neither scan
-nor BIST tests the functional connections into the macros.
+
+Capture
+-------
+
+In a capture cycle (test_mode 1, scan_en 0) each macro wrapper loads its
+observation register (observe) from the macro inputs after the BIST input mux,
+the nets that reach the macro pins. The clock pins are left out. The inputs
+form one word, from bit 0 up: read enable, read address, write enable, write
+address, write data and write mask. Bit ``i`` of that word is XORed into flop
+``i mod n``. Bits ``i`` and ``i + p`` (p is 70 in a 64x64 wrapper and 51 in a
+32x46 one, both multiples of n) first meet in a kit XOR2 cell
+(vsdb_observe_xor), and the rest of each tree is synthesized:
+
+================  ======  =====  ===============  ==========
+wrapper           inputs  flops  inputs a flop    XOR levels
+================  ======  =====  ===============  ==========
+vsdb_sram_64x64   142     5      28 or 29         5
+vsdb_sram_32x46   104     3      34 or 35         6
+================  ======  =====  ===============  ==========
+
+The flop count is odd because in the data lanes one byte enable drives the
+eight mask pins of its byte from one net. Eight adjacent bits spread over five
+flops leave that net in two of them an odd number of times, so it does not
+cancel. The queue macros' write mask is tied to ones, which leaves 19 or 20
+live inputs a flop there. The 59 observation flops have no reset and are read
+only by the scan chains. Their clock gate is enabled by test_mode, so they never
+toggle in func, and a keep attribute holds them through synthesis, which would
+otherwise remove them as unread.
+
+The first level is built from kit cells because synthesis otherwise rebuilt
+about a fifth of the trees from the signals ahead of the mux, which left the
+wire from the mux to the macro pin untested. With the kit cells every observed
+input is a load of the net that reaches its macro pin. A repair buffer that the
+flow inserts on such a net can still split the pin's branch from the
+observation's.
+
+The macros' read data in a capture cycle depends on their contents, which scan
+does not load, so the flops loaded from it are not compared after capture:
+
+================================  =============  =======================================
+register                          fields         loaded from
+================================  =============  =======================================
+u_drain.out_line                  data, be, par  line macro read data, when rd_valid is 1
+u_drain.skid[0], u_drain.skid[1]  data, be, par  line macro read data, when rd_valid is 1
+u_mbist.fail                      all 13 bits    every macro's read data, when
+                                                 compare_valid is 1
+================================  =============  =======================================
+
+The queue macros' read word is the head that u_sequencer decodes while
+u_commit_queue.output_valid is 1, so a capture pattern loads output_valid with
+0. The head then comes from the commit input register, and the queue read word
+reaches only u_mbist.fail.
 
 BIST
 ----
@@ -901,9 +979,11 @@ cycle before, so an element takes 65 cycles and a run 6 x 65 + 1 = 391 cycles,
 0.39 us at 1.0 GHz. The running flag is bist_active, the select of the macros'
 BIST input mux.
 
-A run is started through the TAP (MBIST_CTRL) and is accepted only while
-test_mode is 1 and no run is in progress. Its running, done and 13 fail flags
-are read through the TAP (MBIST_STATUS) and the AXI STATUS register. done and
+A run is started by scanning a 1 into the TAP's MBIST_CTRL register, and the
+start is accepted only while test_mode is 1 and no run is in progress. Its
+running, done and 13 fail flags are read through the TAP (MBIST_STATUS, until
+done is 1) and the AXI STATUS register. The vsdb interface document, section
+BIST, gives the exact sequence and the rules of the start request. done and
 the fail flags stay until the next start or a core reset. A core reset stops a
 run, a TAP or AXI reset does not.
 

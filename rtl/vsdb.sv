@@ -158,8 +158,8 @@ module vsdb
   logic [SLOT_W-1:0]            bist_waddr;
   logic                         bist_wdata;
   logic [QUEUE_W-1:0]           queue_rdata;
-  logic                         tap_start_toggle;
-  logic                         core_start_toggle;
+  logic                         tap_start_level;
+  logic                         core_start_level;
   logic                         tap_trst_n;
   logic                         tap_running;
   logic                         tap_done;
@@ -218,6 +218,7 @@ module vsdb
     .free_clk      (core_clk),
     .rst_n         (core_reset_n),
     .port_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .cmt_valid     (cmt_valid),
     .cmt_ready     (cmt_ready),
@@ -348,6 +349,7 @@ module vsdb
   vsdb_line_store u_line_store (
     .clk         (pipe_clk),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .lw_write    (lw_write),
     .lw_alloc    (lw_alloc),
@@ -450,7 +452,7 @@ module vsdb
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .test_mode    (test_mode),
-    .start_toggle (core_start_toggle),
+    .start_level  (core_start_level),
     .bist_active  (bist_active),
     .running      (bist_running),
     .done         (bist_done),
@@ -473,8 +475,8 @@ module vsdb
 
   vsdb_sync u_start_sync (
     .clk (core_clk),
-    .d   (tap_start_toggle),
-    .q   (core_start_toggle)
+    .d   (tap_start_level),
+    .q   (core_start_level)
   );
 
   vsdb_sync #(
@@ -491,7 +493,7 @@ module vsdb
     .tms          (jtag_tms),
     .tdi          (jtag_tdi),
     .tdo          (jtag_tdo),
-    .start_toggle (tap_start_toggle),
+    .start_level  (tap_start_level),
     .running      (tap_running),
     .done         (tap_done),
     .fail         (tap_fail)

@@ -5,6 +5,7 @@ module vsdb_commit_queue
   input  logic                            free_clk,
   input  logic                            rst_n,
   input  logic                            port_rst_n,
+  input  logic                            test_mode,
   input  logic                            scan_en,
 
   input  logic                            cmt_valid,
@@ -160,6 +161,7 @@ module vsdb_commit_queue
   for (genvar m = 0; m < QUEUE_MACROS; m++) begin : g_macro
     vsdb_sram_32x46 u_sram (
       .clk         (clk),
+      .test_mode   (test_mode),
       .scan_en     (scan_en),
       .bist_active (bist_active),
       .ren         (read_enable),

@@ -3,6 +3,7 @@ module vsdb_line_store
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
 
   input  logic                  lw_write,
@@ -82,6 +83,7 @@ module vsdb_line_store
   // data lanes
   vsdb_sram_64x64 u_data0 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -100,6 +102,7 @@ module vsdb_line_store
 
   vsdb_sram_64x64 u_data1 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -118,6 +121,7 @@ module vsdb_line_store
 
   vsdb_sram_64x64 u_data2 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -136,6 +140,7 @@ module vsdb_line_store
 
   vsdb_sram_64x64 u_data3 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -154,6 +159,7 @@ module vsdb_line_store
 
   vsdb_sram_64x64 u_data4 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -172,6 +178,7 @@ module vsdb_line_store
 
   vsdb_sram_64x64 u_data5 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -190,6 +197,7 @@ module vsdb_line_store
 
   vsdb_sram_64x64 u_data6 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -208,6 +216,7 @@ module vsdb_line_store
 
   vsdb_sram_64x64 u_data7 (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -227,6 +236,7 @@ module vsdb_line_store
   // byte enables
   vsdb_sram_64x64 u_be (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),
@@ -246,6 +256,7 @@ module vsdb_line_store
   // byte parity
   vsdb_sram_64x64 u_par (
     .clk         (clk),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
     .ren         (dr_read),

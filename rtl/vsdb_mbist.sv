@@ -2,7 +2,7 @@ module vsdb_mbist (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         start_toggle,
+  input  logic         start_level,
   output logic         bist_active,
   output logic         running,
   output logic         done,
@@ -38,11 +38,12 @@ module vsdb_mbist (
   logic [12:0] mismatch;
 
   // start request from the tap
+  // start_seen has no reset, so a core reset while the level is high does not start a run
   always_ff @(posedge clk) begin
-    start_seen <= start_toggle;
+    start_seen <= start_level;
   end
 
-  assign start_request = (start_toggle ^ start_seen) & test_mode & ~running;
+  assign start_request = start_level & ~start_seen & test_mode & ~running;
 
   // march c- elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   assign element_reads = element != 3'd0;

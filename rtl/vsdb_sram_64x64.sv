@@ -1,5 +1,6 @@
 module vsdb_sram_64x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        bist_active,
   input  logic        ren,
@@ -24,6 +25,15 @@ module vsdb_sram_64x64 (
   logic [63:0] write_mask;
   logic        read_clock;
   logic        write_clock;
+  logic        observe_clock;
+  logic [141:0] observed;
+  logic [4:0]  observe_next;
+  logic [69:0] paired;
+
+  // read by the scan chains only, which are stitched after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [4:0] observe;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // bist input mux
   assign read_enable = (bist_active ? bist_ren : ren) & ~scan_en;
@@ -34,14 +44,14 @@ module vsdb_sram_64x64 (
   assign write_mask = bist_active ? {64{1'b1}} : wmask;
 
   // port clocks
-  vsdb_clock_gate u_read_gate (
+  vsdb_macro_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_enable),
     .test_enable (1'b0),
     .gclk        (read_clock)
   );
 
-  vsdb_clock_gate u_write_gate (
+  vsdb_macro_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_enable),
     .test_enable (1'b0),
@@ -59,5 +69,41 @@ module vsdb_sram_64x64 (
     .wdata_in  (write_data),
     .wmask_in  (write_mask)
   );
+
+  // capture observation of the macro inputs
+  // Bit i of the macro inputs goes to flop i mod 5. The count is odd, so a byte mask that
+  // drives eight adjacent mask pins from one net cannot cancel in every flop.
+  assign observed = {write_mask, write_data, write_address, write_enable, read_address, read_enable};
+
+  // The first level is built from kit cells on the nets that reach the macro pins. Bits i and
+  // i + 70 share a flop, so each pair feeds one tree.
+  for (genvar i = 0; i < 70; i++) begin : g_pair
+    vsdb_observe_xor u_pair (
+      .a (observed[i]),
+      .b (observed[i + 70]),
+      .y (paired[i])
+    );
+  end
+
+  always_comb begin
+    observe_next = '0;
+    for (int i = 0; i < 70; i++) begin
+      observe_next[i % 5] ^= paired[i];
+    end
+    for (int i = 140; i < 142; i++) begin
+      observe_next[i % 5] ^= observed[i];
+    end
+  end
+
+  vsdb_clock_gate u_observe_gate (
+    .clk         (clk),
+    .enable      (test_mode),
+    .test_enable (scan_en),
+    .gclk        (observe_clock)
+  );
+
+  always_ff @(posedge observe_clock) begin
+    observe <= observe_next;
+  end
 
 endmodule

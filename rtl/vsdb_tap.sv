@@ -4,7 +4,7 @@ module vsdb_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
-  output logic        start_toggle,
+  output logic        start_level,
   input  logic        running,
   input  logic        done,
   input  logic [12:0] fail
@@ -106,10 +106,13 @@ module vsdb_tap (
   end
 
   // bist start
-  // the toggle has no reset, because clearing it on a tap reset would look like a start to the core
+  // The core starts on a rising edge of this level. It falls at every Capture-DR, so each write
+  // of 1 to MBIST_CTRL makes a new edge, and in Test-Logic-Reset, so a tap reset can only lower it.
   always_ff @(posedge tck) begin
-    if (state == UPDATE_DR && instruction == INSTRUCTION_MBIST_CTRL && data_shift[0]) begin
-      start_toggle <= ~start_toggle;
+    if (state == TEST_LOGIC_RESET || state == CAPTURE_DR) begin
+      start_level <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == INSTRUCTION_MBIST_CTRL) begin
+      start_level <= data_shift[0];
     end
   end
 

@@ -108,3 +108,9 @@ max = 9.0
 [[goal]]
 figure = "bench_commit_to_drain_cycles"
 max = 13.0
+
+# outline fixed at the RTL freeze: die 158.112 x 132.300 um
+[[goal]]
+figure = "die_area_um2"
+min = 20918.1
+max = 20918.3
