@@ -153,5 +153,8 @@ or flow run that covers each case.
        macro inputs after the mux, so neither scan nor BIST tests the
        functional connections into the macros.
      - medium
-     - None. This part of the test stays open.
-     - not covered
+     - Each macro wrapper XORs the macro inputs after the mux into an
+       observation register that loads in capture (doc/spec.rst, section
+       Capture).
+     - capture simulation on the final netlist (checks/capture.py), with a
+       copy of the netlist whose line macro data input is stuck at 0

@@ -81,15 +81,18 @@ def check_outline(check, block, settings, um):
     core = block.getCoreArea()
     die_aspect = die.dx() / die.dy()
     core_aspect = core.dx() / core.dy()
-    setting = 1.0 / float(settings.get("CORE_ASPECT_RATIO", "nan"))
-    passed = all(abs(value - ASPECT) <= ASPECT_TOLERANCE for value in (die_aspect, core_aspect, setting))
+    x0, y0, x1, y1 = (float(value) for value in settings.get("VSDB_DIE_AREA", "nan nan nan nan").split())
+    frozen = (round(x0 * um), round(y0 * um), round(x1 * um), round(y1 * um))
+    passed = corners(die) == frozen and all(abs(value - ASPECT) <= ASPECT_TOLERANCE
+                                            for value in (die_aspect, core_aspect))
     check.report("outline", passed,
-                 f"die {die.dx() / um:.2f} x {die.dy() / um:.2f} um ({die_aspect:.3f}:1), "
-                 f"core {core_aspect:.3f}:1, setting {setting:.3f}:1, target {ASPECT}:1 within {ASPECT_TOLERANCE}")
+                 f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um ({die_aspect:.3f}:1), "
+                 f"frozen {x1 - x0:.3f} x {y1 - y0:.3f} um, core {core_aspect:.3f}:1, "
+                 f"target {ASPECT}:1 within {ASPECT_TOLERANCE}")
 
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     utilization = 100.0 * area / (core.dx() * core.dy())
-    setting = float(settings.get("CORE_UTILIZATION", "nan"))
+    setting = float(settings.get("VSDB_UTILIZATION", "nan"))
     low, high = UTILIZATION + UTILIZATION_TOLERANCE[0], UTILIZATION + UTILIZATION_TOLERANCE[1]
     passed = setting == UTILIZATION and low <= utilization <= high
     check.report("utilization", passed,

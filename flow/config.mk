@@ -35,10 +35,12 @@ export VSDB_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export VSDB_GATE_MIN_FLOPS = 4
 
 # floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.833333
+# The outline was sized at the RTL freeze for 53% utilization at 1.2:1 (doc/spec.rst, Floorplan)
+# and is fixed since.
+export VSDB_UTILIZATION = 53
+export VSDB_DIE_AREA = 0 0 158.112 132.300
 export CORE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(VSDB_FLOW)/floorplan_size.tcl
+export PRE_FLOORPLAN_TCL = $(VSDB_FLOW)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(VSDB_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(VSDB_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -1,3 +1,8 @@
+# detailed route
+# It runs alone and takes most of the flow's time, so it gets more threads than the other stages,
+# always this many, since its result depends on the count.
+export VSDB_ROUTE_CORES = 12
+
 # global route
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(VSDB_FLOW)/grt_post.tcl

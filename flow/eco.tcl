@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
 repair_timing -hold -hold_margin $::env(VSDB_ECO_HOLD_MARGIN) -verbose
 set_dont_use $hold_cells
 
@@ -69,7 +70,21 @@ if {$corner eq "SS"} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
+
+# Cells the repair left alone are locked while the new and resized ones are legalized, so that
+# only their nets need new wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, moved and resized cells lose their wires, and the router connects them again.
 set touched {}
@@ -91,7 +106,8 @@ dict for {name net} $touched {
   }
 }
 puts "eco $corner: [dict size $touched] nets to route"
-global_route -end_incremental
+# Congestion that the routed block already carries is left to the detailed router.
+global_route -end_incremental -allow_congestion
 
 # The first round leaves its nets with guides only, and the second routes both rounds' nets.
 if {!$::env(VSDB_ECO_ROUTE)} {

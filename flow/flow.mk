@@ -2,6 +2,8 @@ VSDB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 # placement and repair results depend on the thread count, so it is fixed
 NUM_CORES := 8
+# detailed routing runs alone, with the thread count set in config_route.mk
+VSDB_ROUTE_CORES := $(shell sed -n 's/^export VSDB_ROUTE_CORES = //p' $(VSDB_ROOT)/flow/config_route.mk)
 
 VSDB_WORK := $(VSDB_ROOT)/build/flow
 VSDB_RESULTS := $(VSDB_WORK)/results/asap7/vsdb/base
@@ -25,7 +27,7 @@ VSDB_SYNTH_IN := $(VERILOG_FILES) $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/flow/
   $(VSDB_ROOT)/constraints/func.sdc
 VSDB_FLOORPLAN_IN := $(VSDB_STAMPS)/synth $(VSDB_ROOT)/flow/config.mk \
   $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, \
-  floorplan_size.tcl scan_swap.tcl macro_place.tcl pdn.tcl bumps.tcl)
+  floorplan_pre.tcl scan_swap.tcl macro_place.tcl pdn.tcl bumps.tcl)
 VSDB_PLACE_IN := $(VSDB_STAMPS)/floorplan $(VSDB_ROOT)/flow/config.mk \
   $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, pins.tcl scan_stitch.tcl place_post.tcl)
 VSDB_CTS_IN := $(VSDB_STAMPS)/place $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/flow/config_cts.mk \
@@ -75,7 +77,7 @@ grt: cts
 
 route: grt
 	$(call vsdb_stage,route,$(VSDB_ROUTE_IN),$(VSDB_RESULTS)/5_route.odb, \
-	  $(VSDB_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(VSDB_ORFS) NUM_CORES=$(VSDB_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # fill, final report (netlist, DEF, SPEF) and GDS
 finish: route

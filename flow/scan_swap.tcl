@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
       dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 
   set flop [odb::dbInst_create $block [$db findMaster $twin_name] $name]
