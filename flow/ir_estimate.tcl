@@ -1,28 +1,22 @@
-# typical corner
-set platform $::env(PLATFORM_DIR)
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+# No Liberty is read, because the solver then takes the timer's own power for each instance
+# over the figures set below.
 read_db $::env(VSDB_RESULTS)/3_place.odb
-read_sdc constraints/func.sdc
 global_connect
-source $platform/setRC.tcl
 
-# The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-estimate_parasitics -placement
+# The platform gives M8 and M9 no resistance. They take M7's sheet resistance, as in sign-off.
+foreach layer {M8 M9} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 0.401
+}
+
+set supply 0.70
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # full load
-# Activity is not known before the netlist is final, and with ideal clocks the timer charges each
-# gated clock net to its clock gate. The cells' planned 15 mW is therefore spread over them by
-# area, and each macro draws its IR figure.
-set planned_cells 0.015
-set macro_power [dict create fakeregfile_64x64 0.0025 fakeregfile_32x46 0.0015]
+# Activity is not known before the netlist is final. The cells' 36.7 mW at full load is spread
+# over them by area, and each macro draws its Liberty power at full load plus its IR figure.
+set planned_cells 0.0367
+set macro_power [dict create fakeregfile_64x64 0.0071 fakeregfile_32x46 0.0022]
 
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -47,24 +41,93 @@ foreach inst [$block getInsts] {
 }
 
 # bump sources
+# A pad feeds every M9 strap of its net whose centre lies under it, at points every
+# bump_point_pitch along the strap within the pad and on the strap.
 source flow/bumps.tcl
-set supply 0.70
-set report [open $::env(VSDB_REPORTS)/ir_estimate.txt w]
-puts $report [format "cells %.2f mW by area, macros %.2f mW, total %.2f mW" \
-  [expr {1e3 * $planned_cells}] [expr {1e3 * ($total - $planned_cells)}] [expr {1e3 * $total}]]
+set dbu [$block getDbUnitsPerMicron]
 foreach net {VDD VSS} {
-  set sources $::env(VSDB_REPORTS)/bumps_$net.src
-  set file [open $sources w]
-  foreach bump $bumps {
-    lassign $bump bump_net x y
-    if {$bump_net eq $net} {
-      puts $file "$x,$y,$bump_pad,[expr {$net eq "VDD" ? $supply : 0.0}]"
+  set straps($net) {}
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M9"} {
+          lappend straps($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
     }
   }
-  close $file
+  if {$straps($net) eq ""} {
+    error "$net has no M9 straps among its pins"
+  }
+  set points($net) {}
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net} continue
+    foreach strap $straps($net) {
+      lassign $strap x0 y0 x1 y1
+      set center [expr {($x0 + $x1) / 2.0 / $dbu}]
+      if {abs($center - $x) > $bump_pad / 2} continue
+      for {set offset [expr {($bump_point_pitch - $bump_pad) / 2}]} {$offset < $bump_pad / 2} \
+        {set offset [expr {$offset + $bump_point_pitch}]} {
+        set point_y [expr {$y + $offset}]
+        if {$point_y * $dbu >= $y0 && $point_y * $dbu <= $y1} {
+          lappend points($net) [list $center $point_y]
+        }
+      }
+    }
+  }
+  if {$points($net) eq ""} {
+    error "no $net strap lies under a $net bump"
+  }
+}
+
+set sources [open $::env(VSDB_REPORTS)/power_sources.toml w]
+foreach net {VDD VSS} {
+  set entries {}
+  foreach point [lsort -real -index 1 [lsort -real -index 0 $points($net)]] {
+    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  puts $sources "sources.$net = \[[join $entries {, }]\]"
+}
+close $sources
+
+# The solver feeds a net over all of its pins, so the M9 pins become plain straps and the
+# bump points, as squares of bump_point_pitch, become the only pins.
+set half [expr {round($bump_point_pitch * $dbu / 2)}]
+set m9 [[ord::get_db_tech] findLayer M9]
+set lines [list [format "cells %.2f mW by area, macros %.2f mW, total %.2f mW, %d VDD and %d VSS points" \
+  [expr {1e3 * $planned_cells}] [expr {1e3 * ($total - $planned_cells)}] [expr {1e3 * $total}] \
+  [llength $points(VDD)] [llength $points(VSS)]]]
+foreach net {VDD VSS} {
+  set net_object [$block findNet $net]
+  set wire [odb::dbSWire_create $net_object ROUTED]
+  foreach port [$net_object getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set pin [odb::dbBPin_create [lindex [$net_object getBTerms] 0]]
+  foreach point $points($net) {
+    lassign $point x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    foreach strap $straps($net) {
+      lassign $strap x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        odb::dbBox_create $pin $m9 [expr {max($x - $half, $x0)}] [expr {max($y - $half, $y0)}] \
+          [expr {min($x + $half, $x1)}] [expr {min($y + $half, $y1)}]
+        break
+      }
+    }
+  }
+  $pin setPlacementStatus FIRM
+
   tee -file $::env(VSDB_REPORTS)/ir_$net.log -quiet [list analyze_power_grid -net $net \
-    -vsrc $sources -voltage_file $::env(VSDB_REPORTS)/ir_$net.csv]
-  set worst 0.0
+    -voltage_file $::env(VSDB_REPORTS)/ir_$net.csv]
+  set worst ""
   set log [open $::env(VSDB_REPORTS)/ir_$net.log]
   foreach line [split [read $log] "\n"] {
     if {[regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)} $line -> drop]} {
@@ -72,37 +135,13 @@ foreach net {VDD VSS} {
     }
   }
   close $log
-  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V" $net [expr {1e3 * $worst}] \
+  if {$worst eq ""} {
+    error "no worst-case drop in ir_$net.log"
+  }
+  lappend lines [format "%s worst drop %.2f mV, %.2f%% of %.2f V" $net [expr {1e3 * $worst}] \
     [expr {100.0 * $worst / $supply}] $supply]
 }
+set report [open $::env(VSDB_REPORTS)/ir_estimate.txt w]
+puts $report [join $lines "\n"]
 close $report
-
-# sign-off sources
-# Sign-off takes feed points rather than pads: three points along each M9 strap of the bump's net
-# under its pad.
-set sources [open $::env(VSDB_REPORTS)/power_sources.toml w]
-foreach net {VDD VSS} {
-  set straps {}
-  foreach wire [[$block findNet $net] getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $bump_dbu}]
-      }
-    }
-  }
-  set points {}
-  foreach bump $bumps {
-    lassign $bump bump_net x y
-    if {$bump_net ne $net} continue
-    foreach strap [lsort -real -unique $straps] {
-      if {abs($strap - $x) <= $bump_pad / 2} {
-        foreach offset {-6 0 6} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
-        }
-      }
-    }
-  }
-  puts $sources "sources.$net = \[[join $points {, }]\]"
-}
-close $sources
-puts [exec cat $::env(VSDB_REPORTS)/ir_estimate.txt]
+puts [join $lines "\n"]
