@@ -1029,16 +1029,18 @@ IR drop
 Static IR drop must stay within 3% per rail at 1.25 times full-load power.
 Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% per rail at
 full load. The macros count 2.5 mW per 64x64 and 1.5 mW per 32x46, 29.5 mW in
-all. A sheet estimate of a plain mesh gives 3 to 4% on the rail with fewer
-bumps, so IR is the highest risk among the targets.
+all. signoff's ir check adds this stated power to each macro's Liberty power and
+takes the standard cells' power from the full-load workload, about 113 mW in
+all, so it is stricter than the requirement.
 
 VDD and VSS bumps alternate in a checkerboard on a 50 um pitch, with a VDD bump
-at (25, 25) um from the south-west die corner. Each bump is a 16 um pad of
-source points on the M9 straps under it. The 158.166 x 132.300 um die has bumps
-at x = 25, 75 and 125 um and y = 25, 75 and 125 um, five VDD and four VSS. The
-macro rows lie under the bump rows at y = 25 and 125 um, and each row spans the
-bumps at x = 75 and 125 um, which belong to opposite rails, so each row reaches
-both rails.
+at (25, 25) um from the south-west die corner. Each bump is a 16 um pad over the
+M9 straps and touches every strap of its net under it along its whole length,
+which the drop analysis takes as source points every 1.6 um. The 158.112 x
+132.300 um die has bumps at x = 25, 75 and 125 um and y = 25, 75 and 125 um,
+five VDD and four VSS. The macro rows lie under the bump rows at y = 25 and
+125 um, and each row spans the bumps at x = 75 and 125 um, which belong to
+opposite rails, so each row reaches both rails.
 
 Power grid
 ----------
@@ -1053,12 +1055,13 @@ layer  direction   width     pitch     use
 M1     horizontal  0.018 um  0.54 um   rails, in parallel with M2
 M2     horizontal  0.018 um  0.54 um   rails, fed by every M5 strap
 M5     vertical    0.12 um   5.4 um    straps over cells and macros
-M5     vertical    0.12 um   2.16 um   extra straps over each macro, joining its
+M5     vertical    0.12 um   1.08 um   extra straps over each macro, joining its
                                        M4 supply bars to M6
 M6     horizontal  0.288 um  5.4 um    straps
-M7     vertical    0.288 um  5.4 um    straps joining M6 to M8
-M8     horizontal  1.6 um    4.40 um   straps under the bumps
-M9     vertical    1.6 um    4.40 um   straps, block supply pins and bump sources
+M6     horizontal  0.288 um  2.7 um    extra straps over each macro
+M7     vertical    0.288 um  1.8 um    straps joining M6 to M8
+M8     horizontal  0.48 um   1.04 um   straps under the bumps
+M9     vertical    0.48 um   1.04 um   straps, block supply pins and bump sources
 =====  ==========  ========  ========  ==========================================
 
 The vias from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um and those
@@ -1066,27 +1069,32 @@ from M8 to M9 0.114 um, because the default via arrays above M6 break the kit's
 cut spacing. Every cell, including the repair and port buffers added during
 placement, is connected to VDD and VSS after detailed placement.
 
-The straps are sized with a sheet model from a drop budget per layer, taking
-the current at twice the mean density, as under the macro rows. The budget is
-0.8% in all, about a third of the limit, because the sheet model reads about
-1.6 times lower than the estimate on the placed design (bumps near the edge,
-single-cut via stacks). It gives 0.45% to the spread from the bumps through M8
-and M9, 0.1% each to M7, M6 and M5, and 0.05% to the rails. M5 to M7 take the
-narrowest width that the kit allows for their share at a 5.4 um pitch, and the
-M8 and M9 pitch follows from the bump share at a 1.6 um width.
+The grid is sized from signoff's ir analysis of the first routed block (run
+route-01 in runs/), in which about 80% of the drop was taken in the spread
+from the bumps over M8 and M9, 4 to 5 mV from M7 down to the macros' M4 bars,
+and the rest on the rails at the east edge. M8 and M9 carry no signals, so they
+cover 92% of the die. Their straps stay under 0.5 um wide, where the kit allows
+0.04 um between them, because straps of 0.5 um and wider need 0.5 to 1.0 um of
+space on runs this long. With narrow M8 straps the step from M7 into M8 sets
+the drop under the macro rows, so M7 has a strap every 1.8 um per rail, which
+takes about 40% of the M7 tracks.
 
-The drop is estimated on the placed design, with the bumps as sources on M9,
-the macros at their IR figures and 15 mW of cell power spread over the cells by
-area, 44.5 mW in all at 0.70 V. These are estimates, because the cell power is
-not taken from activity and the macro views are typical only. From the first
-placement (run place-06 in runs/):
+The drop is estimated on the placed design (make ir, flow/ir_estimate.tcl) with
+the same sources as signoff, each macro at its Liberty power plus its stated
+power and each cell at its share of the full-load cell power of the last routed
+run (36.7 mW, run route-01), 114.3 mW in all at 0.70 V. On the routed block of
+route-01 this estimate method reproduced signoff's figures. The figures are
+estimates, because the macro views are typical only. The last two rows are on
+the trial placement of the netlist with capture observation, the first on the
+placement of route-01:
 
-====  =====  ====================  ===============  ==================
-rail  bumps  worst drop, estimate  share of 0.70 V  limit at full load
-====  =====  ====================  ===============  ==================
-VDD   5      10.2 mV               1.46%            2.4%
-VSS   4      12.8 mV               1.83%            2.4%
-====  =====  ====================  ===============  ==================
+====================================  ===========  ===========  ==========
+grid                                  VDD          VSS          limit
+====================================  ===========  ===========  ==========
+route-01 grid, three points a bump    2.33%        2.97%        2.4%
+M7 every 2.7 um                       1.60%        2.30%        2.4%
+M7 every 1.8 um (this grid)           1.54%        2.17%        2.4%
+====================================  ===========  ===========  ==========
 
 
 Budgets
