@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-parser = argparse.ArgumentParser(description="four-state reset simulation of the RTL in Icarus")
+parser = argparse.ArgumentParser(description="four-state simulation of the RTL in Icarus from reset to a BIST run")
 parser.add_argument("--work", default=str(ROOT / "build/checks/four_state"))
 parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                     help="simulate COPY in place of the design file FILE")

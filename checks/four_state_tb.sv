@@ -4,6 +4,9 @@ module four_state_tb;
 
   localparam int CHECK_CYCLES = 400;
   localparam int COMMIT_CYCLE = 20;
+  localparam int STATUS_POLLS = 8;
+  localparam logic [3:0] MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] MBIST_STATUS = 4'b1001;
 
   logic         core_clk = 1'b0;
   logic         jtag_tck = 1'b0;
@@ -88,6 +91,9 @@ module four_state_tb;
   int drain_count = 0;
   int release_count = 0;
   int read_count = 0;
+  int checked_count = 0;
+  int status_count = 0;
+  logic [15:0] status = 'x;
   logic checking = 1'b0;
 
   task automatic expect_known(input string name, input logic value);
@@ -109,6 +115,7 @@ module four_state_tb;
   // control outputs, sampled mid-cycle
   always @(negedge core_clk) begin
     if (checking) begin
+      checked_count++;
       expect_known("cmt_ready", cmt_ready);
       expect_known("cmt_empty", cmt_empty);
       expect_known("vrf_req_valid", vrf_req_valid);
@@ -123,6 +130,11 @@ module four_state_tb;
       expect_known("axi_irq", axi_irq);
       expect_known("jtag_tdo", jtag_tdo);
       expect_known_bus("scan_out", 600'(scan_out));
+      // bist start path
+      expect_known("tap_start_level", dut.tap_start_level);
+      expect_known("core_start_level", dut.core_start_level);
+      expect_known("u_mbist.start_request", dut.u_mbist.start_request);
+      expect_known("bist_active", dut.bist_active);
       if (vrf_req_valid === 1'b1)
         expect_known_bus("vrf_req_id", 600'(vrf_req_id));
       if (fl_valid === 1'b1) begin
@@ -155,6 +167,41 @@ module four_state_tb;
       end
     end
   end
+
+  // jtag host, changing tms and tdi on the falling edge of jtag_tck
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge jtag_tck);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic tap_ir(input logic [3:0] instruction);
+    logic tdo;
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, instruction[i], tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [15:0] data, output logic [15:0] captured);
+    logic tdo;
+    captured = '0;
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
 
   initial begin
     // resets from an all-X start, jtag_tck running
@@ -194,11 +241,27 @@ module four_state_tb;
     axi_arvalid = 1'b0;
 
     repeat (CHECK_CYCLES - COMMIT_CYCLE - 60) @(negedge core_clk);
+
+    // bist through the tap, with the block empty
+    test_mode = 1'b1;
+    tap_ir(MBIST_CTRL);
+    tap_dr(1, 16'h1, status);
+    tap_ir(MBIST_STATUS);
+    do begin
+      tap_dr(16, '0, status);
+      status_count++;
+    end while (status[1] !== 1'b1 && status_count < STATUS_POLLS);
+    tap_dr(16, '0, status);
+    status_count++;
+    repeat (20) @(negedge core_clk);
     checking = 1'b0;
 
     $display("four-state: %0d checked cycles, %0d unknown samples, %0d drained lines, %0d releases, %0d AXI reads, cmt_empty %b",
-             CHECK_CYCLES, unknown_count, drain_count, release_count, read_count, cmt_empty);
-    if (unknown_count == 0 && drain_count == 1 && release_count == 1 && read_count == 1 && cmt_empty === 1'b1)
+             checked_count, unknown_count, drain_count, release_count, read_count, cmt_empty);
+    $display("four-state: MBIST_STATUS %b after %0d captures (running %b, done %b, fail %b)",
+             status, status_count, status[0], status[1], status[14:2]);
+    if (unknown_count == 0 && drain_count == 1 && release_count == 1 && read_count == 1 && cmt_empty === 1'b1 &&
+        status === 16'h0002)
       $display("FOUR-STATE RESULT PASS");
     else
       $display("FOUR-STATE RESULT FAIL");

@@ -75,3 +75,13 @@ set_input_delay {*}$tck -max 4000 $jtag_in
 set_input_delay {*}$tck -min 0 $jtag_in
 set_output_delay {*}$tck -max 4000 [get_ports jtag_tdo]
 set_output_delay {*}$tck -min 0 [get_ports jtag_tdo]
+
+# tap crossings
+# In shift every scan flop takes SI, so a flop of one clock cannot capture the other clock's data
+# at its functional D input. Hold is off on those paths alone (start request and BIST status). The
+# setup check at 10 ns stays as their bound, and the chain hops between the clocks, which end on SI
+# pins and lockup latches, stay timed.
+set tck_flops [all_registers -edge_triggered -clock jtag_tck]
+set core_flops [all_registers -edge_triggered -clock core_clk]
+set_false_path -hold -from $tck_flops -to [get_pins -of_objects $core_flops -filter "name == D"]
+set_false_path -hold -from $core_flops -to [get_pins -of_objects $tck_flops -filter "name == D"]

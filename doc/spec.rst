@@ -1160,9 +1160,12 @@ and from core_clk to jtag_tck is bounded at 1,000 ps with
 ``-ignore_clock_latency``, and its hold check is a false path. The TAP and the
 core meet only through two-stage synchronizers, so a crossing is held to one
 core period of wire and logic to settle well before the second stage samples
-it, and a hold check between the unrelated clocks has no meaning. In shift the
-tester drives both clock ports in phase, the chains cross between the clocks
-synchronously behind their lockup latches, and there are no exceptions.
+it, and a hold check between the unrelated clocks has no meaning. In shift the tester drives both clock ports in phase, and the chains cross
+between the clocks synchronously behind their lockup latches. Every scan flop
+takes SI in shift, so the only exceptions there are hold false paths from the
+flops of one of jtag_tck and core_clk into the functional D pins of the
+other's flops (the BIST start request and status synchronizers). Their setup
+check stays, and the chain hops between the clocks stay timed.
 
 Case analysis holds test_mode and scan_en at their values in each mode
 (section Modes). The flow removes it from both after the scan flop replacement,

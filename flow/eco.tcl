@@ -71,6 +71,10 @@ if {$corner eq "SS"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
 
+# observation taps back on their macro pins' nets
+source [file join [file dirname [info script]] observe.tcl]
+set observe_nets [observe_reconnect]
+
 # Cells the repair left alone are locked while the new and resized ones are legalized, so that
 # only their nets need new wires.
 set locked {}
@@ -98,6 +102,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $observe_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

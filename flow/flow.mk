@@ -27,17 +27,17 @@ VSDB_SYNTH_IN := $(VERILOG_FILES) $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/flow/
   $(VSDB_ROOT)/constraints/func.sdc
 VSDB_FLOORPLAN_IN := $(VSDB_STAMPS)/synth $(VSDB_ROOT)/flow/config.mk \
   $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, \
-  floorplan_pre.tcl scan_swap.tcl macro_place.tcl pdn.tcl bumps.tcl)
+  floorplan_pre.tcl scan_swap.tcl observe.tcl macro_place.tcl pdn.tcl bumps.tcl)
 VSDB_PLACE_IN := $(VSDB_STAMPS)/floorplan $(VSDB_ROOT)/flow/config.mk \
-  $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, pins.tcl scan_stitch.tcl place_post.tcl)
+  $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, pins.tcl scan_stitch.tcl place_post.tcl observe.tcl)
 VSDB_CTS_IN := $(VSDB_STAMPS)/place $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/flow/config_cts.mk \
   $(VSDB_ROOT)/constraints/func.sdc \
-  $(addprefix $(VSDB_ROOT)/flow/, cts_pre.tcl cts_post.tcl cts_balance.tcl cts_report.tcl)
+  $(addprefix $(VSDB_ROOT)/flow/, cts_pre.tcl cts_post.tcl cts_balance.tcl cts_report.tcl observe.tcl)
 VSDB_GRT_IN := $(VSDB_STAMPS)/cts $(VSDB_ROOT)/flow/config_cts.mk $(VSDB_ROOT)/flow/config_route.mk $(addprefix $(VSDB_ROOT)/flow/, \
-  grt_post.tcl cts_report.tcl)
+  grt_pre.tcl grt_post.tcl cts_report.tcl observe.tcl)
 VSDB_ROUTE_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk
 VSDB_FINISH_IN := $(VSDB_STAMPS)/route $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/final_pre.tcl
-VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/flow.mk \
+VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
   $(VSDB_ROOT)/constraints/func.sdc
 VSDB_IR_IN := $(VSDB_STAMPS)/place $(addprefix $(VSDB_ROOT)/flow/, ir_estimate.tcl bumps.tcl)
 

@@ -26,14 +26,16 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
 
-# axi_clk's latency mixes the corners in this session, as in the clock-tree stage
-set_false_path -hold -to [get_clocks axi_clk]
+# axi_clk's latency mixes the corners in this session, as in the clock-tree stage. Hold from
+# core_clk into its registers is left out and rests on the branch balance of that stage, which is
+# measured one corner at a time.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
 # A repair that reaches the cap stops with RSZ-0060 and keeps its buffers; the stage goes on and
 # the remaining misses show in the report.
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(VSDB_HOLD_BUFFER_PERCENT_GRT)} message]} {
   puts "hold repair stopped: $message"
 }
-unset_path_exceptions -hold -to [get_clocks axi_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
@@ -45,6 +47,8 @@ repair_timing_helper -setup -skip_buffer_removal
 
 # legalize and route the changed nets
 global_route -start_incremental
+source [file join [file dirname [info script]] observe.tcl]
+observe_reconnect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose

@@ -82,3 +82,7 @@ puts "scan swap: $joined clock gates joined to scan_en"
 # The functional constraints hold scan_en and test_mode low. From here on the flow times them free,
 # so that shift and capture paths are timed and get hold repair too.
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# capture observation taps, before any repair buffer splits them
+source [file join [file dirname [info script]] observe.tcl]
+observe_record
