@@ -4,6 +4,7 @@
 export VSDB_ROUTE_CORES = 12
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(VSDB_FLOW)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(VSDB_FLOW)/grt_post.tcl
 export VSDB_HOLD_BUFFER_PERCENT_GRT = 3

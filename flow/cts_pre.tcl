@@ -52,3 +52,9 @@ foreach macro [$block getInsts] {
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$macro getName] [[$iterm getMTerm] getName]]
   }
 }
+
+# clock cell spacing
+# In route-01 the drain's register-group gates and their leaf buffers stood at 88% density in one
+# spot, which held a sixth of the router's first markers and every marker of its last five
+# iterations. Padding the clock cells spreads them when the tree is legalized.
+set_placement_padding -masters {BUFx12_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx5_ASAP7_75t_L} -left 2 -right 2
