@@ -41,6 +41,9 @@ if {[info exists ::env(CLOCK_SKEW_CORNER)]} {
   read_db $odb
   set ::clock_tree_built 1
   read_sdc $root/constraints/func.sdc
+  # test_mode is left free, since func holds it at 0, which closes the gates of the capture
+  # observation flops, and OpenSTA passes no edge through a gate whose enable is held at 1.
+  unset_case_analysis [get_ports test_mode]
 
   if {$spef ne ""} {
     read_spef $spef
