@@ -51,6 +51,9 @@ slack_summary $out/before_$corner.txt
 # hold repair
 # Both test controls stay free, so that scan hops are repaired with the functional paths. Setup
 # is protected by repair_timing's own check at this corner, and the SS round checks it.
+# With the test controls free, their ports would start paths that no mode has, since each mode
+# holds both at a constant.
+set_false_path -from [get_ports {test_mode scan_en}]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
 set before {}

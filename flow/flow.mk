@@ -9,8 +9,8 @@ VSDB_WORK := $(VSDB_ROOT)/build/flow
 VSDB_RESULTS := $(VSDB_WORK)/results/asap7/vsdb/base
 VSDB_REPORTS := $(VSDB_WORK)/reports/asap7/vsdb/base
 VSDB_STAMPS := $(VSDB_WORK)/stamps
-# the database that signoff and the own checks read
-VSDB_FINAL := $(VSDB_RESULTS)
+# the database that signoff and the own checks read, the hold ECO's
+VSDB_FINAL := $(VSDB_WORK)/results/asap7/vsdb/eco
 
 VERILOG_FILES ?= $(addprefix $(VSDB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(VSDB_ROOT)/design.json'))['files']))"))
 
@@ -85,7 +85,7 @@ finish: route
 	  $(VSDB_ORFS) do-finish do-gds)
 
 # hold ECO on the routed database, FF then SS, as the flow variant eco
-VSDB_ECO_RESULTS := $(VSDB_WORK)/results/asap7/vsdb/eco
+VSDB_ECO_RESULTS := $(VSDB_FINAL)
 VSDB_ECO_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   VSDB_DONT_USE="$(VSDB_DONT_USE)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   VSDB_ECO_REPORTS=$(VSDB_WORK)/reports/asap7/vsdb/eco VSDB_ECO_HOLD_MARGIN=$(VSDB_ECO_HOLD_MARGIN)
