@@ -97,7 +97,7 @@ eco: finish
 	  $(VSDB_ECO_RUN) VSDB_CORNER=FF VSDB_ECO_IN=$(VSDB_RESULTS)/6_final.odb \
 	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_ff.odb VSDB_ECO_ROUTE=0 openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
 	  $(VSDB_ECO_RUN) VSDB_CORNER=SS VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_ff.odb \
-	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/6_1_fill.odb VSDB_ECO_ROUTE=1 openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
+	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/6_1_fill.odb VSDB_ECO_ROUTE=1 openroad -no_init -threads $(VSDB_ROUTE_CORES) -exit flow/eco.tcl && \
 	  cp $(VSDB_RESULTS)/6_final.sdc $(VSDB_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(VSDB_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
