@@ -18,6 +18,8 @@ IDLE_SETTLE = 20
 RETURN_SHARE = (0.20, 0.30)
 PERIOD_PS = 1000
 LOADS = (("idle", "idle"), ("partial", "partial"), ("full", "workload"))
+STATED_MACRO_MW = {"fakeregfile_64x64": 2.5, "fakeregfile_32x46": 1.5}
+GROUPS = (("clock tree", "Clock"), ("registers", "Sequential"), ("logic", "Combinational"))
 PORTS = ("core_clk", "core_rst_n", "jtag_tck", "cmt_valid", "cmt_ready", "cmt_addr", "cmt_eew", "cmt_vl", "cmt_masked",
          "cmt_lmul", "cmt_fence", "cmt_next_page", "drn_valid", "drn_ready", "lrb_in_valid")
 
@@ -152,6 +154,14 @@ puts "macro instances [llength $macros]"
 report_power -digits 6 -instances $macros
 """
 
+SPLIT_SCRIPT = """\
+set return_flops [get_cells -filter "ref_name =~ *DF*" u_return_bus.*]
+puts "return-bus flops [llength $return_flops]"
+report_power -digits 6 -instances $return_flops
+"""
+
+ROW = re.compile(r"^\s*([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+(\S+)\s*$", re.M)
+
 
 def sta(load, saif, args, work):
     cells, macros = typical_liberty()
@@ -171,7 +181,7 @@ def sta(load, saif, args, work):
     script = work / f"{load}.tcl"
     script.write_text(STA_SCRIPT.format(cells=" ".join(map(str, cells)), macros=" ".join(map(str, macros)),
                                         design=design, sdc=ROOT / "constraints/func.sdc", parasitics=parasitics,
-                                        saif=saif))
+                                        saif=saif) + (SPLIT_SCRIPT if args.split else ""))
     output, seconds = run(["openroad", "-no_init", "-threads", "1", "-exit", str(script)], work / f"{load}.sta.log",
                           args.timeout)
     for line in output.splitlines():
@@ -191,20 +201,67 @@ def sta(load, saif, args, work):
         bare = [pin for pin in unannotated_outputs if pin not in ties]
         listed, rest = output.split("Unannotated pins:", 1)[1].split("power groups", 1)
         groups_text, macro_text = rest.split("macro instances", 1)
+        macro_text, _, return_text = macro_text.partition("return-bus flops")
         groups = json.loads(groups_text)
         macro_count = int(macro_text.split()[0])
-        macro_rows = re.findall(r"^\s*([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+(\S+)\s*$",
-                                macro_text, re.M)
+        macro_rows = ROW.findall(macro_text)
         total = groups["Total"]["total"]
+        return_count = int(return_text.split()[0]) if args.split else 0
+        return_rows = ROW.findall(return_text)
     except (AttributeError, IndexError, KeyError, ValueError) as error:
         raise GateSimError(f"{load}: cannot read the power report ({error}), log {work / f'{load}.sta.log'}")
     if len(macro_rows) != macro_count or macro_count != 13:
         raise GateSimError(f"{load}: {len(macro_rows)} macro rows for {macro_count} macros, log {work / f'{load}.sta.log'}")
+    if args.split and len(return_rows) != return_count:
+        raise GateSimError(f"{load}: {len(return_rows)} return-bus flop rows for {return_count} flops, "
+                           f"log {work / f'{load}.sta.log'}")
     macro_power = sum(float(row[3]) for row in macro_rows)
     return {"total": total, "macros": macro_power, "cells": total - macro_power, "groups": groups,
+            "macro_rows": {row[4].replace("\\", ""): float(row[3]) for row in macro_rows},
+            "return_flops": return_count, "return_power": sum(float(row[3]) for row in return_rows),
             "annotated": annotated, "unannotated": unannotated, "seconds": seconds, "bare": bare,
             "ties": len(ties),
             "listed": [line.strip().replace("\\", "").rsplit("/", 1) for line in listed.splitlines() if "/" in line]}
+
+
+# clock tree, registers, logic, return-bus flops and macros of every load
+def split_tables(results, instances, return_expected, source, work):
+    problems = []
+    loads = [load for load, _ in LOADS]
+    heads = ("load", "clock tree", "registers", "logic", "cells", "clock tree", "return-bus", "return-bus",
+             "macros,", "macros,")
+    units = ("", "(mW)", "(mW)", "(mW)", "(mW)", "share", "flops (mW)", "flops share", "Liberty (mW)", "stated (mW)")
+    table = ["".join(f"{text:>13s}" if column else f"{text:8s}" for column, text in enumerate(row))
+             for row in (heads, units)]
+    macros = sorted(results["full"]["macro_rows"])
+    stated = sum(STATED_MACRO_MW[instances[name][0]] for name in macros)
+    for load in loads:
+        result = results[load]
+        parts = [result["groups"][group]["total"] for _, group in GROUPS]
+        cells = result["cells"]
+        if abs(sum(parts) + result["groups"]["Pad"]["total"] - cells) > 1e-6:
+            problems.append(f"{load}: the groups come to {1e3 * sum(parts):.3f} mW, the cells to {1e3 * cells:.3f} mW")
+        if result["return_flops"] != return_expected:
+            problems.append(f"{load}: {result['return_flops']} return-bus flops reported, expected {return_expected}")
+        if sorted(result["macro_rows"]) != macros:
+            problems.append(f"{load}: other macro instances than at full load")
+        values = [1e3 * part for part in parts] + [1e3 * cells]
+        table.append(f"{load:8s}" + "".join(f"{value:13.3f}" for value in values)
+                     + f"{100 * parts[0] / cells:12.1f}%{1e3 * result['return_power']:13.3f}"
+                     + f"{100 * result['return_power'] / cells:12.1f}%{1e3 * result['macros']:13.3f}{stated:13.3f}")
+    table += ["", f"{'macro':42s}{'cell':20s}{'stated (mW)':>12s}"
+              + "".join(f"{load + ', Liberty (mW)':>22s}" for load in loads)]
+    for name in macros:
+        cell = instances[name][0]
+        table.append(f"{name:42s}{cell:20s}{STATED_MACRO_MW[cell]:12.3f}"
+                     + "".join(f"{1e3 * results[load]['macro_rows'].get(name, 0.0):22.3f}" for load in loads))
+    table.append(f"{'all 13':62s}{stated:12.3f}"
+                 + "".join(f"{1e3 * results[load]['macros']:22.3f}" for load in loads))
+    table.append(f"TT, {source}")
+    (work / "power_split.txt").write_text("\n".join(table) + "\n")
+    print()
+    print("\n".join(table))
+    return problems
 
 
 parser = argparse.ArgumentParser(description="standard-cell power at idle, partial and full load from gate-level activity")
@@ -216,6 +273,8 @@ parser.add_argument("--work", default=str(ROOT / "build/checks/power"))
 parser.add_argument("--swap", metavar="A=B", help="seen-to-fail runs: take the activity of load B for load A")
 parser.add_argument("--keep", action="store_true", help="keep the value change dumps")
 parser.add_argument("--timeout", type=int, default=1200)
+parser.add_argument("--split", action="store_true",
+                    help="also the clock tree, registers, logic, return-bus flops and each macro, in power_split.txt")
 args = parser.parse_args()
 
 begin = time.monotonic()
@@ -247,6 +306,17 @@ if args.swap:
 try:
     netlist = netlist_of(args.odb, work, args.timeout) if args.odb else args.netlist
     instances, ports = read_netlist(netlist)
+
+    # two stages of lrb_in_data and its valid
+    return_expected = None
+    if args.split:
+        if "lrb_in_data" not in ports or ports["lrb_in_data"][1] is None:
+            fail(f"{netlist} has no bus lrb_in_data")
+        return_expected = 2 * (abs(int(ports["lrb_in_data"][1]) - int(ports["lrb_in_data"][2])) + 2)
+        found = sum(1 for name, (cell, _) in instances.items()
+                    if name.startswith("u_return_bus.") and "DF" in cell)
+        if found != return_expected:
+            fail(f"{found} return-bus flops in {netlist}, expected {return_expected}")
     binary, build_seconds = build(netlist, ports, work / "sim", args.timeout)
     print(f"netlist: {netlist}, {len(instances)} instances")
     print(f"parasitics: {'placement estimate' if args.odb else 'none'}" if args.no_spef else f"parasitics: {args.spef}")
@@ -329,6 +399,8 @@ if results:
         problems.append(f"partial load at {100 * partial:.1f}% of full load, at most {100 * MAX_PARTIAL:.0f}%")
     if not results["idle"]["cells"] < results["partial"]["cells"] < full:
         problems.append("standard-cell power does not rise from idle through partial to full load")
+    if args.split:
+        problems += split_tables(results, instances, return_expected, source, work)
 print(f"run time {time.monotonic() - begin:.0f} s")
 if args.no_spef:
     problems.append("no SPEF: development figures, not valid")

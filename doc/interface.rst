@@ -452,8 +452,13 @@ rely on any other order. Different lines leave in the order in which they close
 (vsdb specification, section Line ordering), which depends on the addresses,
 CLOSE_IDLE and drn_ready. For a store alone on an idle block, drn_valid first
 rises in cycle ``11 + m + k`` after its commit handshake in cycle 0, where ``m``
-is 1 for a masked store and ``k`` is the number of its leading lines with no
-enabled byte (vsdb specification, section Latency).
+is 1 for a masked store and ``k`` is the index of its first line with an
+enabled byte. For a masked store whose first ``r`` registers have every byte
+masked off, ``k`` is ``r``, or ``r + 1`` when the first enabled byte of register
+``r`` lies at byte ``64 - o`` or above (``o = cmt_addr[5:0]``). drn_valid then
+first rises in cycle ``12 + r`` or ``13 + r``. This is later than the
+specification's latency limit of 13 cycles whenever ``k`` is 2 or more, so for
+every store with ``r`` of 2 or more (vsdb specification, section Latency).
 
 Idle and fence closes follow a fixed rule that a testbench may check. They
 close one line a cycle, least recently written first, where a merge into an

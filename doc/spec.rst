@@ -161,8 +161,8 @@ Latency
 For a store committed in cycle 0 on an otherwise idle block, the sequencer makes
 the first VRF request in cycle 2 and one request a cycle after it, the mask
 register first when the store is masked and vl is above 0. Let ``m`` be 1 for a
-masked store and 0 otherwise, ``k`` the number of leading lines of the store
-that hold no enabled byte, and ``b`` the number of beats (``m + n``, plus one
+masked store and 0 otherwise, ``k`` the index of the first line of the store
+that holds an enabled byte, and ``b`` the number of beats (``m + n``, plus one
 with a flush, and 1 for vl = 0). Then:
 
 =========================================  ===================
@@ -182,12 +182,33 @@ line, because the first line closes with its own write when no later store is
 in the block (section Line ordering). This leaves two cycles for unmasked and
 one for masked stores.
 
-Known limitation: a masked store whose mask disables every byte of its first
-``k`` lines drains its first line in cycle ``11 + m + k``, so it misses the limit
-of 13 cycles for ``k`` of 2 or more. For example, an aligned e8 LMUL-4 store
-whose mask clears elements 0 to 127 drains its first line in cycle 14. The
-sequencer reads every active register in order and cannot skip one that the mask
-clears, because the mask is known only after its own read has passed EC.
+For a masked store, ``k`` follows from the number ``r`` of leading registers
+whose bytes are all masked off. Its first enabled byte is then byte ``j`` of
+register ``r``, which lands at line position ``o + j`` of line ``r`` when
+``o + j`` is below 64 and in line ``r + 1`` otherwise. With ``d`` = 1 in the
+second case and 0 in the first, ``k = r + d`` and drn_valid first rises in
+cycle ``12 + r + d``:
+
+==========================  =======================  =======================
+leading registers masked    first enabled byte in    first enabled byte in
+off, ``r``                  line ``r`` (``d`` = 0)   line ``r + 1`` (``d`` = 1)
+==========================  =======================  =======================
+0                           12                       13
+1                           13                       14
+2                           14                       15
+``r``                       ``12 + r``               ``13 + r``
+==========================  =======================  =======================
+
+An aligned store always has ``d`` = 0, because line ``i`` then holds register
+``i`` alone. A store with two or more leading registers masked off exceeds the
+limit of 13 cycles, by ``r - 1`` cycles or more. With one such register it meets
+the limit when ``d`` is 0 and misses it by one cycle when ``d`` is 1. For
+example, an aligned e8 LMUL-4 store whose mask clears elements 0 to 127 has
+``r`` = 2 and drains its first line in cycle 14. The sequencer reads every
+active register in order and cannot skip one that the mask clears, because the
+mask is known only after its own read has passed EC. The testbench checks the
+cycle of the first drain beat of every store that it commits alone on an idle
+block against ``11 + m + k``, with ``k`` from the reference model.
 
 Throughput
 ----------

@@ -401,8 +401,10 @@ def run_workload(data):
         page = base
         addr = page + (rng.randrange(0, PAGE_BYTES - 576) & ~63) + rng.randrange(1, 64)
         eew = rng.randrange(4)
-        vmask = rng.choice([rng.randrange(DATA_REGISTERS), rng.randrange(MASK_ONES, REGISTERS)])
-        case.store(addr, eew, 512 >> eew, 3, masked=True, vmask=vmask)
+
+        # mask from a random data register outside the store's own group
+        vreg = rng.sample(range(DATA_REGISTERS), 9)
+        case.store(addr, eew, 512 >> eew, 3, vreg=vreg[:8], masked=True, vmask=vreg[8])
     case.wait_empty()
     case.counters()
     case.end()
