@@ -123,3 +123,5 @@ Records:
 - ``cts-03.rst``: the clock tree and global route after the RTL changes of cts-02 (runs cts-03a to c and grt-01)
 - ``route-01.rst``: detailed routing, GDS and the first whole signoff run
 - ``bench-01.rst``: bench, coverage and mutants
+- ``power.rst``: standard-cell power at the three loads, with the split and the macros
+- ``bist.rst``: March C- through the TAP on netlists, with a stuck read bit
