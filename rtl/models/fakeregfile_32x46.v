@@ -41,4 +41,14 @@ module fakeregfile_32x46 (
         $error("fakeregfile_32x46: read and write of address %0d at one edge", waddr_in);
     end
 
+  // Each clock pin hangs on a gate enabled by its port's enable, so an edge with the enable low
+  // is a gate that does not follow it.
+  always @(posedge rclk)
+    if (read_armed && ren_in === 1'b0)
+      $error("fakeregfile_32x46: read clock edge with ren_in low");
+
+  always @(posedge wclk)
+    if (write_armed && wen_in === 1'b0)
+      $error("fakeregfile_32x46: write clock edge with wen_in low");
+
 endmodule
