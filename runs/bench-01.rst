@@ -116,3 +116,9 @@ Two survivors remain, each explained and listed as a known survivor:
 - vsdb_drain.sv:262, ``~rst_n`` inverted in drain_active. drain_active only enables the drain and
   pipeline clock gates. Out of reset the mutant keeps them open, which adds clock edges to flops
   at rest and shows only in idle power. In reset an empty drain has nothing to clear.
+
+After the capture observation and the ICGx5 macro port gates (commit e614b5c), the mutant run
+left a new survivor: the enable of u_data3's write gate stuck at 1, so the macro's write clock
+rose in every cycle. The macro writes only with wen_in high, so no port showed it. The macro
+models now report a clock edge with the port's enable low, and the run with random workload
+masks (commit a9e4f3d) catches it: 30 of 30 and 18 of 20, with the two survivors above.
