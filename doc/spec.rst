@@ -1262,5 +1262,5 @@ runs/) where it has them.
      - 50,804 synthesized, 56,982 placed instances
 
 The latency plan holds for every store whose first line has an enabled byte. A
-masked store whose first two or more lines are masked off misses the limit
+masked store whose first enabled byte lies in line 2 or later misses the limit
 (section Latency).
