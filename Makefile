@@ -8,7 +8,7 @@ include flow/flow.mk
 include checks/checks.mk
 
 .PHONY: all ci bench mutants early cases model doc signoff final-checks final-scan-shift final-counts \
-  final-clock-skew final-power final-sram-enables handoff clean picture
+  final-clock-skew final-power final-sram-enables final-bist handoff clean picture
 
 all: place
 
@@ -16,7 +16,7 @@ all: place
 ci:
 	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants
 	$(MAKE) place
-	$(MAKE) check_placed check-four-state check-scan-shift check-counts
+	$(MAKE) check_placed check-four-state check-scan-shift check-counts check-capture
 	$(SIGNOFF) --early $(VSDB_RESULTS)/3_place.odb
 
 bench:
@@ -42,44 +42,93 @@ doc:
 
 # every result from a clean checkout: the flow to GDS, the signoff command and the project's own
 # checks on the final database
-signoff: finish
+signoff: eco
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) -k final-checks || status=1; \
 	exit $$status
 
 final-checks: check-four-state final-scan-shift final-counts final-clock-skew final-power \
-  final-sram-enables
+  final-sram-enables final-capture final-bist
 
-final-scan-shift: finish
+final-scan-shift: eco
 	python3 checks/scan_shift.py --odb $(VSDB_FINAL)/6_final.odb --chains $(VSDB_RESULTS)/scan_chains.txt
 
-final-counts: finish
+final-counts: eco
 	python3 checks/netlist_counts.py $(VSDB_FINAL)/6_final.odb
 
-final-clock-skew: finish
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit checks/clock_skew.tcl
+final-clock-skew: eco
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_SKEW_ODB=$(VSDB_FINAL)/6_final.odb \
+	  CLOCK_SKEW_SPEF=$(VSDB_FINAL)/6_final.spef openroad -no_init -exit checks/clock_skew.tcl
 
-final-power: finish
-	python3 checks/power.py --netlist $(VSDB_FINAL)/6_final.v --spef $(VSDB_FINAL)/6_final.spef
+final-power: eco
+	python3 checks/power.py --split --netlist $(VSDB_FINAL)/6_final.v --spef $(VSDB_FINAL)/6_final.spef
 
-final-sram-enables: finish
+final-sram-enables: eco
 	python3 checks/sram_enables.py --netlist $(VSDB_FINAL)/6_final.v
 
-# hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and chains
+final-bist: eco
+	python3 checks/bist.py --netlist $(VSDB_FINAL)/6_final.v
+
+# hand-off views of the final database, each from a target of its own, then their read-back.
+# The views follow the stage that makes the final database, eco or finish. With
+# VSDB_HANDOFF_STAGE= they are built from the final database as it stands, without running it.
 VSDB_HANDOFF := build/handoff
-handoff: finish
-	mkdir -p $(VSDB_HANDOFF)
+VSDB_HANDOFF_STAGE := $(if $(filter $(abspath $(VSDB_ECO_RESULTS)),$(abspath $(VSDB_FINAL))),eco,finish)
+VSDB_HANDOFF_CHAINS := $(VSDB_RESULTS)/scan_chains.txt
+VSDB_HANDOFF_OUT = $(abspath $(VSDB_HANDOFF))
+VSDB_HANDOFF_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_HANDOFF=$(VSDB_HANDOFF_OUT) \
+  VSDB_ODB=$(VSDB_FINAL)/6_final.odb VSDB_SPEF=$(VSDB_FINAL)/6_final.spef
+VSDB_HANDOFF_LOGS = $(VSDB_HANDOFF_OUT)/work/logs
+
+.PHONY: handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist handoff-chains handoff-bist
+
+handoff: handoff-gds handoff-lef handoff-liberty handoff-sdc handoff-netlist handoff-chains handoff-bist
+	$(MAKE) --no-print-directory check-handoff VSDB_HANDOFF=$(VSDB_HANDOFF_OUT)
+
+handoff-gds: $(VSDB_HANDOFF_STAGE)
+	mkdir -p $(VSDB_HANDOFF_OUT)
+	cp $(VSDB_FINAL)/6_final.gds $(VSDB_HANDOFF_OUT)/vsdb.gds
+
+handoff-lef: $(VSDB_HANDOFF_STAGE)
+	mkdir -p $(VSDB_HANDOFF_LOGS)
+	$(VSDB_HANDOFF_RUN) openroad -no_init -threads 2 -exit flow/abstract.tcl > $(VSDB_HANDOFF_LOGS)/lef.log 2>&1 \
+	  || { tail -5 $(VSDB_HANDOFF_LOGS)/lef.log; exit 1; }
+
+# Each mode and corner takes two sessions: one with the project's constraints, which picks the
+# reference registers, and one with the hand-off constraints, which measures their latency.
+handoff-sdc: $(VSDB_HANDOFF_STAGE)
+	mkdir -p $(VSDB_HANDOFF_LOGS)
 	for corner in SS TT FF; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VSDB_CORNER=$$corner VSDB_HANDOFF=$(VSDB_HANDOFF) \
-	    VSDB_ODB=$(VSDB_FINAL)/6_final.odb VSDB_SPEF=$(VSDB_FINAL)/6_final.spef \
-	    openroad -no_init -threads 4 -exit flow/abstract.tcl || exit 1; \
+	  for mode in func shift bist; do \
+	    for step in sdc latency; do \
+	      log=$(VSDB_HANDOFF_LOGS)/$${step}_$${mode}_$$corner.log; \
+	      $(VSDB_HANDOFF_RUN) VSDB_CORNER=$$corner VSDB_MODE=$$mode \
+	        openroad -no_init -threads 2 -exit flow/handoff_$$step.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    done; \
+	  done; \
 	done
-	cp $(VSDB_FINAL)/6_final.gds $(VSDB_HANDOFF)/vsdb.gds
-	cp $(VSDB_FINAL)/6_final.v $(VSDB_HANDOFF)/vsdb.v
-	cp $(VSDB_FINAL)/6_final.spef $(VSDB_HANDOFF)/vsdb.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VSDB_HANDOFF)/
-	cp $(VSDB_RESULTS)/scan_chains.txt $(VSDB_HANDOFF)/
+
+handoff-liberty: handoff-sdc
+	for corner in SS TT FF; do \
+	  log=$(VSDB_HANDOFF_LOGS)/liberty_$$corner.log; \
+	  $(VSDB_HANDOFF_RUN) VSDB_CORNER=$$corner \
+	    openroad -no_init -threads 2 -exit flow/handoff_liberty.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	done
+
+handoff-netlist: $(VSDB_HANDOFF_STAGE)
+	mkdir -p $(VSDB_HANDOFF_OUT)
+	cp $(VSDB_FINAL)/6_final.v $(VSDB_HANDOFF_OUT)/vsdb.v
+	cp $(VSDB_FINAL)/6_final.spef $(VSDB_HANDOFF_OUT)/vsdb.spef
+
+handoff-chains: $(VSDB_HANDOFF_STAGE)
+	mkdir -p $(VSDB_HANDOFF_OUT)
+	cd $(VSDB_ROOT) && python3 flow/handoff_scan.py --netlist $(VSDB_FINAL)/6_final.v \
+	  --chains $(VSDB_HANDOFF_CHAINS) --out $(VSDB_HANDOFF_OUT)/vsdb_scan_chains.txt
+
+handoff-bist:
+	mkdir -p $(VSDB_HANDOFF_OUT)
+	cd $(VSDB_ROOT) && python3 flow/handoff_bist.py --out $(VSDB_HANDOFF_OUT)/vsdb_bist.svf
 
 clean:
 	rm -rf build/flow build/signoff
