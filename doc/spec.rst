@@ -55,6 +55,11 @@ gate by gate, capped hold repair"). From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message. The
 outline is fixed with the RTL, at the figures of section Outline.
 
+One change has been made since, at commit e614b5c: the capture observation
+registers of the macro wrappers (design review R15), the reset of the BIST
+start request (the four-state simulation could not start BIST), and the ICGx5
+macro port gates (0.436 ns of slew at a macro clock pin in run route-01).
+
 
 Pipeline
 ========
