@@ -124,15 +124,24 @@ if {!$::env(VSDB_ECO_ROUTE)} {
   write_db $::env(VSDB_ECO_OUT)
   exit
 }
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
   }
+  return $count
 }
+
+# With no net to route, the routed block stands as it is.
+set unrouted [unrouted_nets $block]
+puts "eco: $unrouted nets without wires before detailed routing"
+if {$unrouted} {
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+}
+set unrouted [unrouted_nets $block]
 if {$unrouted} {
   error "eco: $unrouted nets without wires after detailed routing"
 }
