@@ -86,15 +86,16 @@ The design is flat, so no flat-timing script across levels is needed.
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | signoff's lock, design, bench, coverage and mutants, the flow through placement, flow/check_placed.py, the project's own checks in checks/ and signoff's early run on the placed database |
+| `make ci` | signoff's lock, design, bench, coverage and mutants, the flow through placement, flow/check_placed.py, the project's own checks in checks/ (four-state, scan shift, counts, capture) and signoff's early run on the placed database |
 | `make bench` | signoff's lock, design and bench |
 | `make place`, `make timing`, `make ir` | the flow through placement, placed timing at SS, the IR estimate |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global route, detailed route, and fill, extraction and GDS |
 | `make stage_timing STAGE=5_1_grt CORNER=FF` | timing of a stage's database at one corner, in a session of its own |
-| `make eco` | the hold ECO on the routed database, one corner a session |
-| `make signoff` | the flow to GDS, the whole signoff run and every own check on the final database |
-| `make final-checks` | the own checks on the final database: four-state, scan shift, gating and SLVT shares, clock skew, power, SRAM enables |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and chains in build/handoff |
+| `make eco` | the hold ECO on the routed database, one corner a session; its database is the final one |
+| `make signoff` | the flow to GDS and the ECO, the whole signoff run and every own check on the final database |
+| `make final-checks` | the own checks on the final database: four-state, scan shift, gating and SLVT shares, clock skew, power with its split, SRAM enables, capture, BIST through the TAP |
+| `make check-capture`, `make check-bist` | the capture simulation on the placed database and BIST through the TAP on the synthesized netlist |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints by mode and corner, the chain description and the BIST access sequence in build/handoff, each read back by checks/handoff.py |
 | `make picture` | runs/placed.png from the placed database; flow/gds_picture.py draws runs/routed.png from the GDS |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | the rumur ordering models, outside CI |
