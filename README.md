@@ -9,75 +9,77 @@ in doc/interface.rst, and doc/integration.rst has the notes for chip integration
 
 ![routed layout](runs/routed.png)
 
-The routed block (run route-01), 158 x 132 um, signal layers M2 to M7: M2 light blue, M3 blue, M4
-green, M5 orange, M6 pink, M7 violet. The ten line macros stand in two rows against the north and
-south edges and the three queue macros in the north-west corner; the vertical band in the middle
-is the return bus crossing on M5 and M7. runs/placed.png shows the placement coloured by unit.
+The routed block of run route-01, 158 x 132 um: the 13 macros in dark blue (ten line macros in two
+rows against the north and south edges, three queue macros in the north-west corner), the cell
+rows in grey (M1) and the M9 supply straps as red lines. The grid of run route-02 is denser
+(doc/spec.rst, Power grid). runs/placed.png shows the placement of route-02 coloured by unit.
 
 ## Targets
+
+Run route-02 is the flow of commit ec9e2ff on the RTL of commit e614b5c. Its detailed routing had
+not finished when this table was written, so the routed figures are still those of run route-01
+(commit 6230490, the RTL before the capture observation, the BIST start reset and the ICGx5 macro
+gates), and the table says which run each figure comes from.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | setup, func and bist at SS, routed | no negative slack | +1.6 ps; shift +4.95 ns | route-01, signoff slack |
+| setup at SS, global route | no negative slack | -3.8 ps (4 endpoints, macro read addresses) | route-02, one corner a session |
 | hold, every mode, SS and FF, routed | no negative slack | func and bist -59.6 ps at SS (22 endpoints), -27.6 ps at FF (34); shift -357.8 ps at SS (23) | route-01, signoff slack |
-| slew | 0.32 ns, clock pins 60 ps at TT | 53 pins over at SS, worst 0.436 ns at a macro clock gate; 10 clock pins at 68.4 ps | route-01, signoff electrical and clocks |
-| routing, DRC, LVS, antenna | clean | 0 router markers, DRC and LVS pass, no antenna rules in the kit | route-01 |
+| hold, global route | no negative slack | func +25.5 ps at SS, +9.3 ps at FF; bist +9.3 ps at FF; the shift exception of route-02 removes route-01's -357.8 ps path in signoff's timing of route-01 | route-02, one corner a session |
+| slew | 0.32 ns, clock pins 60 ps at TT | 53 pins over at SS, worst 0.436 ns at an ICGx1 macro gate (now ICGx5); 10 clock pins at 68.4 ps | route-01, signoff electrical and clocks |
+| routing, DRC, LVS, antenna | clean | 0 router markers, DRC and LVS pass; route-02's router started at 23,993 markers (route-01: 29,881) | route-01; route-02 in progress |
 | equivalence, gate-level bench, crossings | pass | pass (final netlist against the synthesized netlist and the RTL) | route-01 |
-| aligned LMUL-8 store | 8 cycles | 8.00 | route-01 (bench throughput) |
-| unaligned LMUL-8 store | 9 cycles | 9.00 | route-01 (bench throughput) |
-| commit to first drained line | 13 cycles | 12 | route-01 (bench latency) |
-| cells | about 48,000 | 50,979 synthesized, 57,852 standard cells routed | route-01 |
-| outline | 1.2:1 at 53% | core 155.952 x 130.140 um (1.198:1), 52.9% at floorplan | grt-01 |
-| scan chains | at most 16, within 10% | 16 chains of 822 to 823 flops, shifted through the final netlist | route-01, final-checks |
-| control outputs after reset | never unknown | none unknown over 400 cycles (Icarus) | route-01, final-checks |
-| flops behind a clock gate | at least 92% | 98.90% (13,021 of 13,166), final netlist | route-01, final-checks |
-| SLVT cells | at most 35% | 0.77% (443 of 57,852), final netlist | route-01, final-checks |
-| clock skew and insertion, core_clk | 100 ps, macros by the register mean | 87.7 ps at SS (499.7 to 587.4 ps); one macro read clock 15.5 ps late | route-01, final-checks |
-| idle power | at most 15% of full load | 2.649 mW, 7.2% | route-01, check-power |
-| partial-load power | at most 40% of full load | 11.326 mW, 30.9% | route-01, check-power |
-| full-load power | reference | 36.652 mW of standard cells, 49.4 mW of macros (estimate) | route-01, check-power |
+| aligned LMUL-8 store | 8 cycles | 8.00 | bench, commit a9e4f3d |
+| unaligned LMUL-8 store | 9 cycles | 9.00 | bench, commit a9e4f3d |
+| commit to first drained line | 13 cycles | 12 (12 + r + d with r leading registers masked off, doc/spec.rst, Latency) | bench, commit a9e4f3d |
+| cells | about 48,000 | 52,577 synthesized, 61,052 standard cells after global route | route-02 |
+| outline | 1.2:1 at 53% | die 158.112 x 132.300 um, fixed; 54.5% at floorplan, 56.0% placed | route-02 |
+| scan chains | at most 16, within 10% | 16 chains of 826 to 827 flops, shifted through the placed netlist | route-02 placed, CI at commit fc92644 |
+| capture observation of the macro inputs | every input observed | 1,594 of 1,594 pins that are not tied, capture simulation passes; a stuck data input fails it | route-02 placed, check-capture |
+| control outputs after reset, BIST through the TAP | never unknown | none unknown over 2,188 cycles, BIST done without fail (Icarus) | CI at commit fc92644, check-four-state |
+| flops behind a clock gate | at least 92% | 98.90% (13,080 of 13,225) | route-02 placed |
+| SLVT cells | at most 35% | 0 of 54,516 placed; 0.77% routed in route-01 | route-02 placed, route-01 |
+| clock skew and insertion, core_clk | 100 ps, macros by the register mean | 79.5 ps at SS, macros 5.0 ps before the mean, AXI registers 10 ps before it (placement estimate) | route-02 clock tree, check-clock-skew |
+| idle power | at most 15% of full load | 2.649 mW, 7.0% | route-01 netlist and SPEF, random masks, check-power-split |
+| partial-load power | at most 40% of full load | 11.326 mW, 29.7% | as above |
+| full-load power | reference | 38.111 mW of standard cells, 51.9 mW of macros at their Liberty power (estimate) | as above |
 | SRAM enables | none in idle, line macros only when written or read | no violation in 12 runs of the final netlist | route-01, final-checks |
-| static IR drop at full load | 2.4% a rail | VSS 2.90%, VDD 2.57% (estimate) | route-01, signoff ir |
-| BIST through the TAP | passes on the final netlist | passes (signoff gatesim) | route-01 |
-| coverage | 90% of lines and branches | 100% and 99.5% | route-01 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | route-01 |
-
-Runs grt-01 and route-01 are the flow of commit 6230490 (RTL and flow scripts); route-01's signoff
-figures come from the whole run with the configuration of commit 1404ac8 and the bench of commit
-15fe54e, and its own-check figures from the scripts of commit 089d804. runs/README.rst lists every
-run with its commit.
+| static IR drop at full load | 2.4% a rail | VDD 1.54%, VSS 2.17% at placement with signoff's sources and 114.3 mW (estimate); routed route-01: VSS 2.90%, VDD 2.57% | route-02 make ir; route-01 signoff ir |
+| BIST through the TAP | passes on the final netlist | passes on the synthesized netlist of e614b5c (0002), fails as it must with a stuck read bit (0102); passes on route-01's final netlist (signoff gatesim) | check-bist; route-01 |
+| coverage | 90% of lines and branches | 100% and 99.47% | commit b03ab5e |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | commit b03ab5e |
 
 Macro timing and power rest on the kit's typical-only SRAM views (timing with a 10% derate), so
 every path through a macro, the macro power and the IR figures are estimates.
 
 ## Status
 
-The RTL is frozen at commit 6230490 (doc/spec.rst, section RTL freeze); after it an RTL change
-needs a reason from a report, a review or a failing test in its commit message. The flow runs from
-synthesis to a routed GDS (runs/route-01.rst), and the whole signoff run on it is recorded in
-runs/signoff.csv. The whole run ended in SIGNOFF FAIL only because rows of signoff/pending written before routing no
-longer applied; with them removed, hold, slew (data and clock pins) and IR drop stay open, and the
-own clock skew check fails. The design is not signed off. Every open item stands in signoff/pending with its figure. The hold ECO
-(make eco, flow/eco.tcl) is written but has not run.
+The design is not signed off. The closure run route-02 (runs/route-02.rst) carries the RTL change
+that followed the freeze and every physical fix found from route-01: the frozen outline, the
+resized power grid, the clock tree balanced one corner at a time, the shift exceptions, the
+observation taps kept on the macro pins, and the router's layer adjustments and padded clock
+cells. It reached detailed routing with no overflow, hold met and setup 3.8 ps short at global
+route; detailed routing had not finished when this state was landed, so the ECO, extraction, GDS,
+the whole signoff run and the own checks on its final database have not run. Every open item
+stands in signoff/pending with its figure.
 
 Known weaknesses:
 
-- A masked store whose leading registers are all masked off drains its first line one cycle later
-  for each such register, so with two or more it misses the 13-cycle latency (doc/spec.rst,
-  Latency).
-- No scan flop observes the macro inputs after the BIST input mux, so the functional connections
-  into the macros are tested by neither scan nor BIST (doc/design_review.rst, R15).
+- A masked store whose first enabled byte lies in line 2 or later drains its first line after
+  12 + r + d cycles (r leading registers masked off, d one when the first enabled byte crosses the
+  line), so it misses the 13-cycle latency (doc/spec.rst, Latency).
 - Two mutants survive in control logic, a power-saving enable of the residual register and the
   reset term of the drain clock gate's enable; runs/bench-01.rst explains why no port shows them.
-- The TAP's BIST start toggle has no reset, so BIST cannot be started in a four-state simulation.
-- The AXI registers are clocked about 74 ps after the core registers, and the flow's sessions,
-  which load both corners, leave their hold out, so paths into them miss hold.
-- The workload run takes half its masks from registers that include an all-zero pattern, so about
-  one store in 32 writes no line; full-load power is slightly low and both power ratios slightly
-  pessimistic.
-- Detailed routing takes four and a half hours on eight threads (runs/route-01.rst).
-- The outline is fixed at the RTL freeze in the documents, but the flow still derives it from the
-  netlist, which gives the same figures for the frozen RTL.
+- Capture observes every macro input net, but a repair buffer that a later stage puts between an
+  observation tap and its pin is only undone by the next stage's reconnection, and a fault that
+  reaches two inputs of one XOR tree can cancel. The macro clock pins and the read-data wires
+  into u_drain are observed by neither scan nor BIST.
+- Detailed routing took 4 h 27 min in route-01; route-02's first router pass has fewer markers
+  (23,993 against 29,881) but is as long per pass on 12 threads.
+- In a shift-mode session OpenSTA passes no clock edge through a clock gate whose test enable is
+  held at 1, so the flow's own shift timing gives axi_clk no latency; only signoff times the AXI
+  branch in shift.
 
 The design is flat, so no flat-timing script across levels is needed.
 
