@@ -112,6 +112,46 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - 57,852 standard cells, 546 mm of wire
 
+   * - place-07
+     - RTL of commit e614b5c, flow of commit ec9e2ff (frozen outline, new grid, observation taps)
+     - placement, IR estimate
+     - +77.9
+     - 0
+     - +11.1
+     - no global route
+     - no route
+     - 20,296
+     - 52,577 synthesized, 59,089 placed instances
+   * - cts-04
+     - as place-07
+     - clock tree
+     - +15.6 (both corners in one session)
+     - 0
+     - +16.1 at SS; FF judged one corner a session at global route
+     - no global route
+     - no route
+     - 20,296
+     - 3,376 hold buffers added
+   * - grt-02
+     - as place-07
+     - global route
+     - -3.8 (SS alone)
+     - -7.5
+     - +25.5 at SS, +9.3 at FF (func, one corner a session)
+     - 0
+     - no route
+     - 20,296
+     - 61,052 standard cells
+   * - route-02
+     - as place-07
+     - detailed route, not finished in the session
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 23,993 router markers after the first pass
+     - 20,296
+     - 61,052 standard cells
 
 Records:
 
@@ -125,3 +165,4 @@ Records:
 - ``bench-01.rst``: bench, coverage and mutants
 - ``power.rst``: standard-cell power at the three loads, with the split and the macros
 - ``bist.rst``: March C- through the TAP on netlists, with a stuck read bit
+- ``route-02.rst``: the closure run, from synthesis of the new RTL to detailed routing
