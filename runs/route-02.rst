@@ -138,9 +138,11 @@ for part of the time. Its first two passes against route-01's::
     route-02  [INFO DRT-0199]   Number of violations = 23993.     iteration 0, 35 min
     route-02  [INFO DRT-0199]   Number of violations = 3286.      iteration 1, 57 min
     route-02  [INFO DRT-0199]   Number of violations = 2546.      iteration 2, 40 min
+    route-02  [INFO DRT-0199]   Number of violations = 169.       iteration 3, 36 min
     route-01  [INFO DRT-0199]   Number of violations = 29881.     iteration 0, 33 min (8 threads)
     route-01  [INFO DRT-0199]   Number of violations = 5259.      iteration 1, 47 min
     route-01  [INFO DRT-0199]   Number of violations = 4008.      iteration 2, 41 min
+    route-01  [INFO DRT-0199]   Number of violations = 497.       iteration 3, 33 min
 
 After the first pass the markers were still mostly M2 and M4 end-of-line keep-out and M2 and M3
 rechecks (4,143, 1,246, 5,041 and 3,170 of 23,993), after the second 660 M2 and 284 M4
