@@ -149,7 +149,7 @@ core area. Runs that decided something have a record beside this file.
      - not timed
      - not timed
      - 0
-     - 23,993 router markers after the first pass
+     - 3 router markers after seven passes (23,993 after the first)
      - 20,296
      - 61,052 standard cells
 

@@ -139,13 +139,34 @@ for part of the time. Its first two passes against route-01's::
     route-02  [INFO DRT-0199]   Number of violations = 3286.      iteration 1, 57 min
     route-02  [INFO DRT-0199]   Number of violations = 2546.      iteration 2, 40 min
     route-02  [INFO DRT-0199]   Number of violations = 169.       iteration 3, 36 min
+    route-02  [INFO DRT-0199]   Number of violations = 14.        iteration 4, 15 min
+    route-02  [INFO DRT-0199]   Number of violations = 3.         iteration 5, 10 min
+    route-02  [INFO DRT-0199]   Number of violations = 3.         iteration 6 (guides tiles)
     route-01  [INFO DRT-0199]   Number of violations = 29881.     iteration 0, 33 min (8 threads)
     route-01  [INFO DRT-0199]   Number of violations = 5259.      iteration 1, 47 min
     route-01  [INFO DRT-0199]   Number of violations = 4008.      iteration 2, 41 min
     route-01  [INFO DRT-0199]   Number of violations = 497.       iteration 3, 33 min
+    route-01  [INFO DRT-0199]   Number of violations = 120.       iteration 4, 21 min
+    route-01  [INFO DRT-0199]   Number of violations = 59.        iteration 5, 16 min
+    route-01  [INFO DRT-0199]   Number of violations = 42.        iteration 6 (guides tiles), 27 min
 
 After the first pass the markers were still mostly M2 and M4 end-of-line keep-out and M2 and M3
 rechecks (4,143, 1,246, 5,041 and 3,170 of 23,993), after the second 660 M2 and 284 M4
 end-of-line keep-out and 283 M3 spacing of 3,286. The layer adjustments cut the markers by a fifth
 and then by a third, but the passes took as long as route-01's on more threads: the wire is 7%
 longer (582,856 um after the second pass) and the design has 3,200 more cells.
+
+The markers fell faster than in route-01 after the second pass (169 against 497 after the fourth
+pass, 3 against 59 after the sixth), which points to the padded clock cells: route-01's last
+markers all lay in one cluster of the drain's gates and leaf buffers. The router had run 3 h 26 min
+and stood at 3 markers (metal spacing) in its eighth pass when this record was written; route-01
+had needed 3 h 38 min of passes to reach the same pass. So the stage is not yet near two hours: the first
+three passes take as long as before, because the wire is longer and the machine was shared.
+
+Not run
+=======
+
+Detailed routing had not finished when this state was landed, so fill, extraction, GDS, the hold
+ECO (make eco), the whole signoff run and the own checks on the final database (make
+final-checks) have not run on this design. Every item they judge stays open in signoff/pending
+with route-01's routed figure and this run's figure before detailed routing.

@@ -28,7 +28,7 @@ gates), and the table says which run each figure comes from.
 | hold, every mode, SS and FF, routed | no negative slack | func and bist -59.6 ps at SS (22 endpoints), -27.6 ps at FF (34); shift -357.8 ps at SS (23) | route-01, signoff slack |
 | hold, global route | no negative slack | func +25.5 ps at SS, +9.3 ps at FF; bist +9.3 ps at FF; the shift exception of route-02 removes route-01's -357.8 ps path in signoff's timing of route-01 | route-02, one corner a session |
 | slew | 0.32 ns, clock pins 60 ps at TT | 53 pins over at SS, worst 0.436 ns at an ICGx1 macro gate (now ICGx5); 10 clock pins at 68.4 ps | route-01, signoff electrical and clocks |
-| routing, DRC, LVS, antenna | clean | 0 router markers, DRC and LVS pass; route-02's router started at 23,993 markers (route-01: 29,881) | route-01; route-02 in progress |
+| routing, DRC, LVS, antenna | clean | 0 router markers, DRC and LVS pass; route-02's router at 3 markers after seven passes (route-01: 42) | route-01; route-02 in progress |
 | equivalence, gate-level bench, crossings | pass | pass (final netlist against the synthesized netlist and the RTL) | route-01 |
 | aligned LMUL-8 store | 8 cycles | 8.00 | bench, commit a9e4f3d |
 | unaligned LMUL-8 store | 9 cycles | 9.00 | bench, commit a9e4f3d |
@@ -60,7 +60,8 @@ that followed the freeze and every physical fix found from route-01: the frozen 
 resized power grid, the clock tree balanced one corner at a time, the shift exceptions, the
 observation taps kept on the macro pins, and the router's layer adjustments and padded clock
 cells. It reached detailed routing with no overflow, hold met and setup 3.8 ps short at global
-route; detailed routing had not finished when this state was landed, so the ECO, extraction, GDS,
+route; detailed routing stood at 3 markers in its eighth pass after 3 h 26 min (route-01 had 42 at
+that point) when this state was landed, so the ECO, extraction, GDS,
 the whole signoff run and the own checks on its final database have not run. Every open item
 stands in signoff/pending with its figure.
 
@@ -75,8 +76,9 @@ Known weaknesses:
   observation tap and its pin is only undone by the next stage's reconnection, and a fault that
   reaches two inputs of one XOR tree can cancel. The macro clock pins and the read-data wires
   into u_drain are observed by neither scan nor BIST.
-- Detailed routing took 4 h 27 min in route-01; route-02's first router pass has fewer markers
-  (23,993 against 29,881) but is as long per pass on 12 threads.
+- Detailed routing took 4 h 27 min in route-01. In route-02 the markers fall faster (169 against
+  497 after four passes, 3 against 42 after seven), but the first three passes take as long as
+  before on 12 threads, so the stage is still over three hours.
 - In a shift-mode session OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1, so the flow's own shift timing gives axi_clk no latency; only signoff times the AXI
   branch in shift.
