@@ -109,6 +109,31 @@ foreach inst [$block getInsts] {
 foreach net $observe_nets {
   dict set touched [$net getName] $net
 }
+# Signal nets that the routed database's last marker report names are routed again in the
+# routing round, with the rest of the block fixed around them.
+set markers 0
+if {$::env(VSDB_ECO_ROUTE) && [file size $::env(VSDB_ECO_MARKERS)] > 0} {
+  set report [open $::env(VSDB_ECO_MARKERS)]
+  foreach line [split [read $report] "\n"] {
+    if {![string match "*srcs:*" $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\\" ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: marker report names net $name, which is not in the block"
+      }
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+        incr markers
+      }
+    }
+  }
+  close $report
+}
+puts "eco $corner: $markers marker sources on signal nets"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -138,8 +163,30 @@ proc unrouted_nets {block} {
 # With no net to route, the routed block stands as it is.
 set unrouted [unrouted_nets $block]
 puts "eco: $unrouted nets without wires before detailed routing"
+# The router can stop with DRT-1231 on a pin without an access point on a net that the round did
+# not touch. That net then loses its wires as well and the router runs again, at most three times.
+proc route_eco {block out} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 4 || ![regexp {No access point for (\S+)/(\S+)} $message -> inst_name pin]} {
+      error "eco: detailed routing failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: detailed routing failed on a pin that is not in the block: $message"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: no access point on $inst_name/$pin, its net loses its wires, routing again"
+  }
+}
 if {$unrouted} {
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  route_eco $block $out
 }
 set unrouted [unrouted_nets $block]
 if {$unrouted} {
