@@ -25,8 +25,16 @@ source $platform/setRC.tcl
 set_dont_use $::env(VSDB_DONT_USE)
 source $platform/fastroute.tcl
 
+# extract_parasitics alone leaves the timer without wire parasitics: on route-01's routed block
+# it read FF hold -108.1 ps on 2,104 endpoints, and -27.3 ps once the SPEF was read back
+# (signoff: -27.6 ps). Each extraction is therefore written and read.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+proc read_extracted {platform file} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $file
+  read_spef $file
+}
+read_extracted $platform $out/before_$corner.spef
 
 # slack before
 # Setup is read in the functional mode and hold with both test controls free.
@@ -62,6 +70,14 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance: at SS, where they bind, ahead of the hold and setup repair, with both
+# test controls free so that their own nets are repaired too. On route-01's routed block the
+# repair found 2 slew misses where signoff's timing found 53, most within 5% of the limit, so
+# it works to a 10% margin.
+if {$corner eq "SS"} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 
 repair_timing -hold -hold_margin $::env(VSDB_ECO_HOLD_MARGIN) -verbose
 set_dont_use $hold_cells
@@ -202,6 +218,6 @@ global_connect
 check_placement -verbose
 
 # slack after, on fresh parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted $platform $out/after_$corner.spef
 slack_summary $out/after_$corner.txt
 write_db $::env(VSDB_ECO_OUT)
