@@ -51,23 +51,23 @@ signoff: eco
 final-checks: check-four-state final-scan-shift final-counts final-clock-skew final-power \
   final-sram-enables final-capture final-bist
 
-final-scan-shift: eco
+final-scan-shift: $(VSDB_FINAL_STAGE)
 	python3 checks/scan_shift.py --odb $(VSDB_FINAL)/6_final.odb --chains $(VSDB_RESULTS)/scan_chains.txt
 
-final-counts: eco
+final-counts: $(VSDB_FINAL_STAGE)
 	python3 checks/netlist_counts.py $(VSDB_FINAL)/6_final.odb
 
-final-clock-skew: eco
+final-clock-skew: $(VSDB_FINAL_STAGE)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_SKEW_ODB=$(VSDB_FINAL)/6_final.odb \
 	  CLOCK_SKEW_SPEF=$(VSDB_FINAL)/6_final.spef openroad -no_init -exit checks/clock_skew.tcl
 
-final-power: eco
+final-power: $(VSDB_FINAL_STAGE)
 	python3 checks/power.py --split --netlist $(VSDB_FINAL)/6_final.v --spef $(VSDB_FINAL)/6_final.spef
 
-final-sram-enables: eco
+final-sram-enables: $(VSDB_FINAL_STAGE)
 	python3 checks/sram_enables.py --netlist $(VSDB_FINAL)/6_final.v
 
-final-bist: eco
+final-bist: $(VSDB_FINAL_STAGE)
 	python3 checks/bist.py --netlist $(VSDB_FINAL)/6_final.v
 
 # hand-off views of the final database, each from a target of its own, then their read-back.

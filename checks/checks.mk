@@ -24,7 +24,7 @@ check-capture: place
 	cd $(VSDB_ROOT) && python3 checks/capture.py --odb $(VSDB_RESULTS)/3_place.odb \
 	  --chains $(VSDB_RESULTS)/scan_chains.txt --reference $(VSDB_RESULTS)/1_2_yosys.v
 
-final-capture: eco
+final-capture: $(VSDB_FINAL_STAGE)
 	cd $(VSDB_ROOT) && python3 checks/capture.py --netlist $(VSDB_FINAL)/6_final.v \
 	  --chains $(VSDB_RESULTS)/scan_chains.txt --reference $(VSDB_RESULTS)/1_2_yosys.v
 

@@ -64,6 +64,43 @@ slack_summary $out/before_$corner.txt
 set_false_path -from [get_ports {test_mode scan_en}]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
+# Buffers and inverters whose output drives nothing are removed: the routed block of route-02 had
+# 19, delay buffers of the tree balance and repair buffers that lost their only load when the
+# observation taps moved back to the macro pins. Their input nets are routed again.
+set unloaded_inputs {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  # clkload cells are the tree builder's dummy loads, which balance a branch on purpose
+  if {![regexp {^(BUF|INV|HB)} $master] || [string match clkload* [$inst getName]]} continue
+  set loaded 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  if {$loaded} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach net $inputs {
+    lappend unloaded_inputs [$net getName]
+  }
+  puts "eco $corner: $master [$inst getName] drives nothing and is removed"
+  odb::dbInst_destroy $inst
+}
+puts "eco $corner: [llength $unloaded_inputs] unloaded buffers removed"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -124,6 +161,12 @@ foreach inst [$block getInsts] {
 }
 foreach net $observe_nets {
   dict set touched [$net getName] $net
+}
+foreach name $unloaded_inputs {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
 }
 # Signal nets that the routed database's last marker report names are routed again in the
 # routing round, with the rest of the block fixed around them.
@@ -201,6 +244,18 @@ proc route_eco {block out} {
     puts "eco: no access point on $inst_name/$pin, its net loses its wires, routing again"
   }
 }
+# The routed block keeps every net's global-route guides, and the router takes a net with guides
+# for a net to route: on route-02 it began routing all 62,341 nets again over their own wires
+# and stood at 1.5 million markers and 33 GB when it was stopped. Only nets without wires keep
+# their guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco: guides cleared on $cleared routed nets"
 if {$unrouted} {
   route_eco $block $out
 }

@@ -9,8 +9,10 @@ VSDB_WORK := $(VSDB_ROOT)/build/flow
 VSDB_RESULTS := $(VSDB_WORK)/results/asap7/vsdb/base
 VSDB_REPORTS := $(VSDB_WORK)/reports/asap7/vsdb/base
 VSDB_STAMPS := $(VSDB_WORK)/stamps
-# the database that signoff and the own checks read, the hold ECO's
+# the database that signoff and the own checks read, the hold ECO's. With VSDB_FINAL_STAGE= the
+# own checks read VSDB_FINAL as it stands, without running the ECO first.
 VSDB_FINAL := $(VSDB_WORK)/results/asap7/vsdb/eco
+VSDB_FINAL_STAGE := eco
 
 VERILOG_FILES ?= $(addprefix $(VSDB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(VSDB_ROOT)/design.json'))['files']))"))
 
