@@ -144,14 +144,14 @@ core area. Runs that decided something have a record beside this file.
      - 61,052 standard cells
    * - route-02
      - as place-07
-     - detailed route, not finished in the session
-     - not timed
-     - not timed
-     - not timed
+     - detailed route, fill, GDS and a whole signoff run on the routed database (the ECO did not finish)
+     - -40.7 func, -105.2 bist (SS, signoff)
+     - -116.2 func (9 endpoints)
+     - +0.011 at FF, met in every mode and corner
      - 0
-     - 3 router markers after seven passes (23,993 after the first)
+     - 0 router markers after nine passes (3 h 49 min); DRC and LVS pass
      - 20,296
-     - 61,052 standard cells
+     - 61,052 standard cells, 60.3%
 
 Records:
 
@@ -165,4 +165,4 @@ Records:
 - ``bench-01.rst``: bench, coverage and mutants
 - ``power.rst``: standard-cell power at the three loads, with the split and the macros
 - ``bist.rst``: March C- through the TAP on netlists, with a stuck read bit
-- ``route-02.rst``: the closure run, from synthesis of the new RTL to detailed routing
+- ``route-02.rst``: the closure run, from synthesis of the new RTL to the routed database, its signoff run and the ECO's trials

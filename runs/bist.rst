@@ -87,15 +87,16 @@ Every netlist gave the same figures::
      - 0102, FAIL of macro 6
      - 25 to 412
      - 75 s
-   * - final netlist
-     - not run
-     - not run
-     -
-     -
+   * - route-02 routed, before the ECO
+     - 0002, pass
+     - 0102, FAIL of macro 6
+     - 25 to 412
+     - in make -k -j 3 final-checks
 
-The last row is to be filled from ``make check-bist-final`` once the final netlist exists (the
-hold ECO's database in build/flow/results/asap7/vsdb/eco). Before that the target fails with
-``no netlist``.
+The last row comes from base/6_final.v of run route-02 (``make -k final-checks
+VSDB_FINAL=.../base VSDB_FINAL_STAGE=``), the routed database before the hold ECO, whose routing
+round did not finish (runs/route-02.rst); signoff's gate-level bench passed on the same
+netlist. The ECO's database, once built, is checked by ``make final-bist``.
 
 The macros are accessed in 388 consecutive cycles. Against the 391 cycles of a run in the
 specification (section BIST), the first element only writes and the last only reads, so each

@@ -265,9 +265,14 @@ changes since route-01 bring neither ratio near its limit.
 Final netlist
 =============
 
-Not run yet. To be filled from ``make check-power-split`` on the final netlist and SPEF (6_final.v
-and 6_final.spef of the hold ECO's database in build/flow/results/asap7/vsdb/eco), naming its
-run. Before that the target fails with ``no netlist``.
+The ECO did not finish, so the figures come from route-02's routed database before the ECO:
+``make -k final-checks VSDB_FINAL=.../base VSDB_FINAL_STAGE=`` ran checks/power.py --split on
+base/6_final.v and base/6_final.spef (TT, the bench's random-mask workload). The script ended
+with POWER FAIL, as it must, since 19 buffers drive nets with no loads and so no parasitics
+(runs/route-02.rst); their power is left out of these figures, and the ECO removes them. The
+figures are therefore estimates until the check passes on the ECO's database. Macros at their
+Liberty power are estimates (typical-only views); the stated power is 2.5 mW a 64x64 and 1.5 mW
+a 32x46, 29.5 mW for the 13 at every load.
 
 .. list-table::
    :header-rows: 1
@@ -280,30 +285,35 @@ run. Before that the target fails with ``no netlist``.
      - logic (mW)
      - return-bus flops (mW)
      - macros, Liberty (mW)
-   * - idle
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-   * - partial
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-   * - full
-     - open
+   * - idle (1,480 cycles)
+     - 2.589
+     - 6.5% (limit 15%)
+     - 0.811 (31.3%)
+     - 0.945
+     - 0.832
+     - 0.777 (30.0%)
+     - 1.676
+   * - partial (1,265 cycles)
+     - 11.619
+     - 29.3% (limit 40%)
+     - 3.629
+     - 4.152
+     - 3.837
+     - 0.794
+     - 15.245
+   * - full (2,741 cycles)
+     - 39.597
      -
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 9.259
+     - 14.933
+     - 15.405
+     - 2.881
+     - 51.913
+
+In idle the clock tree takes 31.3% of the cell power and the return-bus flops 30.0%: the return
+bus still carries 25.6% valid cycles in the idle window. signoff's power check on the same
+database read 118.7 mW in all with the stated SRAM power added per instance (its IR figure's
+power).
 
 Failing inputs
 ==============
@@ -323,6 +333,5 @@ Not covered
 ===========
 
 The activity comes from a simulation without cell delays, so glitch power is left out. Only the
-typical corner is reported. The route-01 netlist predates the capture observation flops and the
-BIST start level of the current RTL, so its figures stand for the final netlist only until the
-table above is filled.
+typical corner is reported. The table above is from the routed database before the ECO, not
+from a final database.
