@@ -11,10 +11,12 @@ the south edge, and its JTAG and scan ports are on the north edge. The die is
 158.112 x 132.300 um, wide east-west, around a core of 155.952 x 130.140 um,
 and it is fixed at the RTL freeze.
 
-Figures below name the run that produced them. They are from run route-01 in
-runs/, the routed database of the RTL freeze, which is not signed off. The
-views are built from the final database by ``make handoff`` into
-build/handoff.
+Figures below name the run that produced them. Power, IR drop and the chains
+are from run route-02 in runs/, routed from the RTL of commit e614b5c and judged
+before its hold ECO, which is not signed off; the pin spans, latencies and
+timing models are still those of run route-01, the first routed database, since
+``make handoff`` has not run on route-02. The views are built from the final
+database by ``make handoff`` into build/handoff.
 
 
 Outline and pins
@@ -48,8 +50,9 @@ chip must not route over the block on any layer.
 Supply and bumps
 ================
 
-The block's grid runs from the rails on M1 and M2 through straps on M5 to M9.
-The M9 straps are 1.6 um wide on a 4.40 um pitch per rail. VDD and VSS bumps
+The block's grid runs from the rails on M1 and M2 through straps on M5 to M9
+(vsdb specification, section Power grid). The M9 straps are 0.48 um wide on a
+1.04 um pitch per rail and cover 92% of the die. VDD and VSS bumps
 of 16 um alternate in a checkerboard on a 50 um pitch, with a VDD bump at
 (25, 25) um, and each bump lands on the M9 straps of its rail under it. The chip's
 bump array must put a bump of the matching rail at each of these points over
@@ -73,18 +76,22 @@ Power
 
 Power is computed at TT from the testbench's activity on the final netlist with
 the extracted parasitics. The loads are defined in the vsdb specification,
-section Power. Standard-cell power of run route-01 (``make check-power``):
+section Power. Standard-cell power of run route-02's routed database before
+the hold ECO (checks/power.py --split, runs/power.rst; the check fails on 19
+buffers that drive nothing, whose power is left out, so the figures are
+estimates):
 
 =======  ===========  ================  ========
 load     cells        share of full     limit
 =======  ===========  ================  ========
-full     36.652 mW    100%              reference
-partial  11.326 mW    30.9%             40%
-idle     2.649 mW     7.2%              15%
+full     39.597 mW    100%              reference
+partial  11.619 mW    29.3%             40%
+idle     2.589 mW     6.5%              15%
 =======  ===========  ================  ========
 
-The macros add 49.4 mW at full load (estimate, run route-01), from the kit's
-typical-only views. jtag_tck is stopped in the idle load.
+The macros add 51.9 mW at full load at their Liberty power (estimate, run
+route-02), from the kit's typical-only views; at the stated SRAM power they
+add 29.5 mW at every load. jtag_tck is stopped in the idle load.
 
 
 IR drop
@@ -96,21 +103,21 @@ hierarchy the drops of the levels add, so the chip's IR limit is shared between
 the levels, and the package and chip grid up to the bumps must fit in what the
 chip allows beyond the block's share.
 
-Sign-off of run route-01 computed the drop at 113.4 mW, its power figure at TT
-from the bench's activity. Of that, 77.6 mW is in the macros, which is their
-Liberty power with the 2.5 mW per 64x64 and 1.5 mW per 32x46 of the IR budget
-added to each:
+Sign-off of run route-02's routed database computed the drop at 118.7 mW, its
+power figure at TT from the bench's activity. Of that, 80.2 mW is in the
+macros, which is their Liberty power with the 2.5 mW per 64x64 and 1.5 mW per
+32x46 of the IR budget added to each:
 
 ====  ==========  ================  =====
 rail  worst drop  share of 0.70 V   limit
 ====  ==========  ================  =====
-VSS   20.3 mV     2.90% (estimate)  2.4%
-VDD   18.0 mV     2.57% (estimate)  2.4%
+VSS   15.6 mV     2.23% (estimate)  2.4%
+VDD   11.8 mV     1.68% (estimate)  2.4%
 ====  ==========  ================  =====
 
-Both rails miss the limit in run route-01, with the worst drop at the south row
-of line macros. The figures are estimates, because the macro views are typical
-only.
+Both rails meet the limit in run route-02 (route-01, with the earlier grid:
+VSS 2.90%, VDD 2.57%). The figures are estimates, because the macro views are
+typical only.
 
 
 Clocks
@@ -316,8 +323,8 @@ Scan
 ----
 
 Every flop is on one of 16 scan chains, chain ``k`` from scan_in[k] to
-scan_out[k]. In run route-01 the chains hold 822 to 823 flops, 13,166 in all,
-and take about 8.2 us to load at 100 MHz. The tester must drive core_clk and
+scan_out[k]. In run route-02 the chains hold 826 to 827 flops, 13,225 in all,
+and take about 8.3 us to load at 100 MHz. The tester must drive core_clk and
 jtag_tck in phase in shift, because the chains cross between the clocks
 synchronously. The chains take the axi_clk flops first, then the jtag_tck flops
 and then the core_clk flops, and a lockup latch (DLLx1) sits wherever a chain
@@ -540,10 +547,9 @@ Known weaknesses
 * Two mutants survive in control logic, a power-saving enable of the residual
   register and the reset term of the drain clock gate's enable. No port shows
   them.
-* The AXI registers are clocked about 74 ps after the core registers, and
-  paths into them miss hold in run route-01.
-* Run route-01 misses hold, slew and IR drop and is not signed off. The hold
-  ECO has not run on it.
-* The full-load workload takes half its masks from registers that include an
-  all-zero pattern, so about one store in 32 writes no line. Full-load power is
-  slightly low and both power ratios slightly pessimistic.
+* Run route-02 meets hold in every mode and corner and IR drop, but misses
+  setup at SS (func -40.7 ps into line-macro read addresses, bist -105.2 ps into
+  the capture observation flops) and slew on 28 pins, and is not signed off.
+  Its hold ECO did not finish.
+* The capture observation flops are clocked in bist mode, so their XOR trees
+  are timed at the functional period there.
