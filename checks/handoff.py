@@ -231,7 +231,7 @@ def check_liberty(view, ports, idle):
     for name, direction in sorted(pins.items()):
         clock = "jtag_tck" if name.startswith("jtag_") else "core_clk"
         have = arcs.get(name, set())
-        if name in CLOCKS or name in STATIC or name in idle:
+        if name in CLOCKS or name in STATIC or name in idle or name in OBSERVED_ENDS:
             expected = set()
         elif direction == "input":
             expected = {(clock, "setup"), (clock, "hold")}
@@ -446,6 +446,23 @@ WORK.mkdir(parents=True, exist_ok=True)
 check_files(args.corners)
 if failures:
     finish()
+
+
+def observed_ends():
+    """scan_out ports whose chain ends on a capture observation flop. Its clock gate is off
+    while test_mode is 0, so in func, the mode of the models, the port holds its value and has
+    no clock-to-output arc."""
+    text = (VIEWS / "vsdb_scan_chains.txt").read_text()
+    last = {}
+    for chain, position, instance in re.findall(r"^(\d+) (\d+) (\S+) \S+ \S+ \S+$", text, re.M):
+        if int(position) >= last.get(chain, (-1, ""))[0]:
+            last[chain] = (int(position), instance)
+    return {f"scan_out[{chain}]" for chain, (position, instance) in last.items()
+            if re.search(r"\.observe\[\d+\]", instance)}
+
+
+OBSERVED_ENDS = observed_ends()
+print(f"chains ending on an observation flop: {sorted(OBSERVED_ENDS) or 'none'}")
 ports, flops, idle = check_netlist()
 gds_size = check_gds(None)
 check_lef(ports, gds_size)

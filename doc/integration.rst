@@ -13,10 +13,11 @@ and it is fixed at the RTL freeze.
 
 Figures below name the run that produced them. Power, IR drop and the chains
 are from run route-02 in runs/, routed from the RTL of commit e614b5c and judged
-before its hold ECO, which is not signed off; the pin spans, latencies and
-timing models are still those of run route-01, the first routed database, since
-``make handoff`` has not run on route-02. The views are built from the final
-database by ``make handoff`` into build/handoff.
+before its hold ECO, which is not signed off. ``make handoff`` built and read
+back every view from that database (runs/route-02.rst, Hand-off views), but the
+pin spans, latencies and model tables below are still those of run route-01,
+the first routed database. The views are built from the final database by
+``make handoff`` into build/handoff.
 
 
 Outline and pins

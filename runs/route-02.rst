@@ -317,6 +317,47 @@ Causes of what is left, read from the paths:
 - Macro clock (1.1 ps): u_data5's write clock lands 1.1 ps after the register mean at SS and FF;
   register skew is 99.4 ps at SS, a hair under the limit.
 
+Hand-off views
+==============
+
+``make handoff VSDB_HANDOFF_STAGE= VSDB_FINAL=.../base`` built every view from the routed database
+before the ECO (about 25 minutes) and checks/handoff.py read them back. Its first reading failed
+on scan_out[15], whose chain ends on a capture observation flop (u_line_store.u_data7.observe[4]):
+the flop's gate is off while test_mode is 0, so the func models give the port no clock-to-output
+arc. The check now exempts a scan_out port whose chain ends on an observation flop, and still fails
+when the chain description names another last flop. Its lines (the LEF's three lines joined
+into one, and the SS table of the three corners)::
+
+    chains ending on an observation flop: ['scan_out[15]']
+    LEF: 2840 signal pins, 0 off their edge, layer or span; VDD: 75 M9 shapes under 5 bumps; VSS: 60 M9 shapes under 4 bumps
+    scan chains: 16 chains of 826 to 827 flops, 13225 flops, 2 lockup latches
+      timing SS, func: worst slack (ps) of the flat netlist with SPEF and of the Liberty view,
+      and the largest difference at any port of the interface (tolerance 0.5 ps)
+      interface        ports  setup flat    model max diff  hold flat    model max diff  worst setup port
+      commit in          137       73.65    73.65     0.00       67.08    67.08     0.00  cmt_valid
+      commit out           2      211.87   211.87     0.00      175.54   175.54     0.00  cmt_empty
+      VRF request out      8      371.57   371.57     0.00      131.43   131.43     0.00  vrf_req_id[3]
+      VRF data in        576      250.38   250.38     0.00       48.51    48.51     0.00  vrf_rsp_data[258]
+      freelist out        73      172.32   172.32     0.00      114.26   114.26     0.00  fl_vreg[26]
+      drain out          691      333.86   333.86     0.00      101.52   101.52     0.00  drn_valid
+      drn_ready in         1       85.81    85.81     0.00       31.23    31.23     0.00  drn_ready
+      AXI in              38      742.97   742.97     0.00       11.55    11.55     0.00  axi_awaddr[0]
+      AXI out             31      985.15   985.15     0.00      102.27   102.27     0.00  axi_rdata[27]
+      axi_aclken in        1      288.42   288.42     0.00      161.56   161.56     0.00  axi_aclken
+      return bus in      601       84.36    84.36     0.00       29.92    29.92     0.00  lrb_in_valid
+      return bus out     601      230.85   230.85     0.00      111.17   111.17     0.00  lrb_out_data[31]
+      core_rst_n in        1       37.73    37.73     0.00       89.91    89.91     0.00  core_rst_n
+      JTAG in              3    11786.41 11786.41     0.00       23.10    23.10     0.00  jtag_trst_n
+      JTAG out             1     1727.98  1727.98     0.00    10187.24 10187.24     0.00  jtag_tdo
+      scan in             16      253.37   253.37     0.00       10.98    10.98     0.00  scan_in[14]
+      scan out            16      269.03   269.03     0.00      124.65   124.65     0.00  scan_out[0]
+    largest difference between model and flat slack: 0.00 ps (tolerance 0.5 ps), 1.19 ps at outputs loaded with 25 fF (tolerance 5.0 ps)
+    HANDOFF PASS
+
+At FF the AXI inputs read -3.8 ps of hold with the hand-off constraints, which leave out the input
+driver's delay; signoff's timing of the block, with the driver, has hold met there. The views are
+not committed; they are rebuilt by ``make handoff`` from the final database.
+
 Closure table
 =============
 
