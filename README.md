@@ -63,7 +63,9 @@ routing round first routed every net again, and after that was fixed it went ove
 the pace of a full router pass and was stopped for time. So there is no final database yet, and
 release 1.0 has not been made. The own checks on the routed database pass except clock skew
 (u_data5's write clock 1.1 ps after the register mean) and power (19 buffers that drive nothing,
-which the ECO now removes). Every open item stands in signoff/pending with its figure.
+which the ECO now removes). `make handoff` built every hand-off view from the same routed
+database and checks/handoff.py read them back (HANDOFF PASS, runs/route-02.rst); they are to be
+rebuilt from the final database. Every open item stands in signoff/pending with its figure.
 
 Known weaknesses:
 
