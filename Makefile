@@ -8,7 +8,7 @@ include flow/flow.mk
 include checks/checks.mk
 
 .PHONY: all ci bench mutants early cases model doc signoff final-checks final-scan-shift final-counts \
-  final-clock-skew final-power final-sram-enables final-bist handoff clean picture
+  final-clock-skew final-power final-sram-enables final-bist final-observe-loads handoff clean picture
 
 all: place
 
@@ -49,7 +49,7 @@ signoff: eco
 	exit $$status
 
 final-checks: check-four-state final-scan-shift final-counts final-clock-skew final-power \
-  final-sram-enables final-capture final-bist
+  final-sram-enables final-capture final-bist final-observe-loads
 
 final-scan-shift: $(VSDB_FINAL_STAGE)
 	python3 checks/scan_shift.py --odb $(VSDB_FINAL)/6_final.odb --chains $(VSDB_RESULTS)/scan_chains.txt
@@ -69,6 +69,10 @@ final-sram-enables: $(VSDB_FINAL_STAGE)
 
 final-bist: $(VSDB_FINAL_STAGE)
 	python3 checks/bist.py --netlist $(VSDB_FINAL)/6_final.v
+
+# the proof behind bist.sdc's multicycle path into the capture observation flops
+final-observe-loads: $(VSDB_FINAL_STAGE)
+	python3 checks/observe_loads.py --netlist $(VSDB_FINAL)/6_final.v
 
 # hand-off views of the final database, each from a target of its own, then their read-back.
 # The views follow the stage that makes the final database, eco or finish. With

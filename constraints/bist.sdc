@@ -23,6 +23,19 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan shift is off while BIST runs.
 set_case_analysis 0 [get_ports scan_en]
 
+# capture observation
+# The observation flops of the macro wrappers load the macro inputs whenever test_mode is 1, so in
+# bist they load them every core period while BIST runs. Nothing reads them in bist: their outputs
+# reach only scan inputs (SI) of chain flops, which scan_en 0 deselects, and one scan_out port
+# (checks/observe_loads.py proves it on the final netlist). What they hold counts only after a scan
+# capture, which the tester clocks one shift period (10 ns) after the last shift edge (doc/spec.rst,
+# Capture). Setup to them is therefore checked over ten core periods; hold stays on the edge of a
+# single-cycle path.
+set observe_d [get_pins -of_objects [get_cells {*.observe[*}] -filter "name == D"]
+set_multicycle_path -setup 10 -to $observe_d
+# Hold of the ten-period setup check is moved back nine periods, to the launch edge.
+set_multicycle_path -hold 9 -to $observe_d
+
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # Only outputs take the load. OpenSTA crashes when a load on input ports is set a second time,

@@ -964,9 +964,21 @@ eight mask pins of its byte from one net. Eight adjacent bits spread over five
 flops leave that net in two of them an odd number of times, so it does not
 cancel. The queue macros' write mask is tied to ones, which leaves 19 or 20
 live inputs a flop there. The 59 observation flops have no reset and are read
-only by the scan chains. Their clock gate is enabled by test_mode, so they never
+only by the scan chains: their outputs reach only the scan inputs of the next
+chain flops and one scan_out port, which checks/observe_loads.py confirms on
+the final netlist. Their clock gate is enabled by test_mode, so they never
 toggle in func, and a keep attribute holds them through synthesis, which would
 otherwise remove them as unread.
+
+Capture is a stuck-at capture. The tester gives the capture pulse one shift
+period (10 ns) after the last shift edge, so the paths into the observation
+flops, which pass through the XOR trees behind the macro input nets, need to
+settle within 10 ns, not within one core period. In bist the same flops load
+the macro inputs every core period while BIST runs, and nothing reads them
+while scan_en is 0. bist.sdc therefore times setup into their D inputs over
+ten core periods (a multicycle path of 10, with hold on the launch edge); every
+other path of the bist settings, the macro inputs themselves included, keeps
+the functional period.
 
 The first level is built from kit cells because synthesis otherwise rebuilt
 about a fifth of the trees from the signals ahead of the mux, which left the
