@@ -1,8 +1,8 @@
 # hold ECO on the routed database, one corner a round
 # The flow repairs hold with both corners loaded, where the AXI clock takes the slow latency up
 # to its gate at the fast corner as well, so its registers' hold is left out there. Each round
-# here loads one corner, as signoff does, and repairs what is left. Detailed routing takes over
-# an hour on this block, so only the second round routes, the nets of both rounds at once.
+# here loads one corner, as signoff does, and repairs what is left. Neither round routes: the
+# nets they change keep global-route guides, and flow/eco_route.tcl routes the block afterwards.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VSDB_CORNER)
 set out $::env(VSDB_ECO_REPORTS)
@@ -116,14 +116,27 @@ if {$corner eq "SS"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 
+# Macro clock pins, at SS, ahead of the hold repair so that it sees the final clocks: delay where
+# a macro port's inputs miss setup, and a stronger gate where a pin arrives after the register
+# mean (flow/eco_clock.tcl).
+if {$corner eq "SS"} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  eco_macro_clocks
+  eco_late_macro_clocks
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
 repair_timing -hold -hold_margin $::env(VSDB_ECO_HOLD_MARGIN) -verbose
 set_dont_use $hold_cells
 
 # The SS round also recovers the few setup misses left by the routed parasitics. Buffer removal
-# is off, so that no hold buffer is taken out again.
+# is off, so that no hold buffer is taken out again. The routing round routes the whole block
+# again, which moves the slack of every net a little, so setup is repaired to a margin.
 if {$corner eq "SS"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $::env(VSDB_ECO_SETUP_MARGIN) -skip_buffer_removal \
+    -skip_gate_cloning -verbose
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
 
@@ -168,31 +181,6 @@ foreach name $unloaded_inputs {
     dict set touched $name $net
   }
 }
-# Signal nets that the routed database's last marker report names are routed again in the
-# routing round, with the rest of the block fixed around them.
-set markers 0
-if {$::env(VSDB_ECO_ROUTE) && [file size $::env(VSDB_ECO_MARKERS)] > 0} {
-  set report [open $::env(VSDB_ECO_MARKERS)]
-  foreach line [split [read $report] "\n"] {
-    if {![string match "*srcs:*" $line]} continue
-    foreach source [regexp -all -inline {net:\S+} $line] {
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {"\\" ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: marker report names net $name, which is not in the block"
-      }
-      if {![$net isSpecial]} {
-        dict set touched [$net getName] $net
-        incr markers
-      }
-    }
-  }
-  close $report
-}
-puts "eco $corner: $markers marker sources on signal nets"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -203,76 +191,4 @@ puts "eco $corner: [dict size $touched] nets to route"
 # Congestion that the routed block already carries is left to the detailed router.
 global_route -end_incremental -allow_congestion
 
-# The first round leaves its nets with guides only, and the second routes both rounds' nets.
-if {!$::env(VSDB_ECO_ROUTE)} {
-  write_db $::env(VSDB_ECO_OUT)
-  exit
-}
-proc unrouted_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# With no net to route, the routed block stands as it is.
-set unrouted [unrouted_nets $block]
-puts "eco: $unrouted nets without wires before detailed routing"
-# The router can stop with DRT-1231 on a pin without an access point on a net that the round did
-# not touch. That net then loses its wires as well and the router runs again, at most three times.
-proc route_eco {block out} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} message]} {
-      return
-    }
-    if {$attempt == 4 || ![regexp {No access point for (\S+)/(\S+)} $message -> inst_name pin]} {
-      error "eco: detailed routing failed: $message"
-    }
-    set inst [$block findInst $inst_name]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: detailed routing failed on a pin that is not in the block: $message"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: no access point on $inst_name/$pin, its net loses its wires, routing again"
-  }
-}
-# The routed block keeps every net's global-route guides, and the router takes a net with guides
-# for a net to route: on route-02 it began routing all 62,341 nets again over their own wires
-# and stood at 1.5 million markers and 33 GB when it was stopped. Only nets without wires keep
-# their guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco: guides cleared on $cleared routed nets"
-if {$unrouted} {
-  route_eco $block $out
-}
-set unrouted [unrouted_nets $block]
-if {$unrouted} {
-  error "eco: $unrouted nets without wires after detailed routing"
-}
-
-set fill_cells {}
-foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${master}_ASAP7_75t_L
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# slack after, on fresh parasitics
-read_extracted $platform $out/after_$corner.spef
-slack_summary $out/after_$corner.txt
 write_db $::env(VSDB_ECO_OUT)

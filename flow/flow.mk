@@ -39,7 +39,7 @@ VSDB_GRT_IN := $(VSDB_STAMPS)/cts $(VSDB_ROOT)/flow/config_cts.mk $(VSDB_ROOT)/f
   grt_pre.tcl grt_post.tcl cts_report.tcl observe.tcl)
 VSDB_ROUTE_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk
 VSDB_FINISH_IN := $(VSDB_STAMPS)/route $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/final_pre.tcl
-VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
+VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/eco_clock.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
   $(VSDB_ROOT)/constraints/func.sdc
 VSDB_IR_IN := $(VSDB_STAMPS)/place $(addprefix $(VSDB_ROOT)/flow/, ir_estimate.tcl bumps.tcl)
 
@@ -55,7 +55,7 @@ define vsdb_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco ir check_placed timing stage_timing
+.PHONY: synth floorplan place cts grt route finish eco_repair eco ir check_placed timing stage_timing
 
 synth:
 	$(call vsdb_stage,synth,$(VSDB_SYNTH_IN),$(VSDB_RESULTS)/1_synth.odb, \
@@ -86,21 +86,29 @@ finish: route
 	$(call vsdb_stage,finish,$(VSDB_FINISH_IN),$(VSDB_RESULTS)/6_final.gds, \
 	  $(VSDB_ORFS) do-finish do-gds)
 
-# hold ECO on the routed database, FF then SS, as the flow variant eco
+# hold ECO on the routed database, as the flow variant eco: the FF and SS repair rounds, each in
+# a session of its own, then the routing round and the final report and GDS
 VSDB_ECO_RESULTS := $(VSDB_FINAL)
 VSDB_ECO_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   VSDB_DONT_USE="$(VSDB_DONT_USE)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   VSDB_ECO_REPORTS=$(VSDB_WORK)/reports/asap7/vsdb/eco VSDB_ECO_HOLD_MARGIN=$(VSDB_ECO_HOLD_MARGIN) \
-  VSDB_ECO_MARKERS=$(VSDB_REPORTS)/5_route_drc.rpt
+  VSDB_ECO_SETUP_MARGIN=$(VSDB_ECO_SETUP_MARGIN) VSDB_ROUTE_CORES=$(VSDB_ROUTE_CORES)
 VSDB_ECO_HOLD_MARGIN := 5
+VSDB_ECO_SETUP_MARGIN := 10
+VSDB_ECO_ROUTE_IN := $(VSDB_STAMPS)/eco_repair $(VSDB_ROOT)/flow/eco_route.tcl $(VSDB_ROOT)/flow/config_route.mk
 
-eco: finish
-	$(call vsdb_stage,eco,$(VSDB_ECO_IN),$(VSDB_ECO_RESULTS)/6_final.gds, \
+eco_repair: finish
+	$(call vsdb_stage,eco_repair,$(VSDB_ECO_IN),$(VSDB_ECO_RESULTS)/eco_ss.odb, \
 	  mkdir -p $(VSDB_ECO_RESULTS) && \
 	  $(VSDB_ECO_RUN) VSDB_CORNER=FF VSDB_ECO_IN=$(VSDB_RESULTS)/6_final.odb \
-	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_ff.odb VSDB_ECO_ROUTE=0 openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
+	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_ff.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
 	  $(VSDB_ECO_RUN) VSDB_CORNER=SS VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_ff.odb \
-	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/6_1_fill.odb VSDB_ECO_ROUTE=1 openroad -no_init -threads $(VSDB_ROUTE_CORES) -exit flow/eco.tcl && \
+	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_ss.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl)
+
+eco: eco_repair
+	$(call vsdb_stage,eco,$(VSDB_ECO_ROUTE_IN),$(VSDB_ECO_RESULTS)/6_final.gds, \
+	  $(VSDB_ECO_RUN) VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_ss.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/6_1_fill.odb \
+	    openroad -no_init -threads $(VSDB_ROUTE_CORES) -exit flow/eco_route.tcl && \
 	  cp $(VSDB_RESULTS)/6_final.sdc $(VSDB_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(VSDB_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
