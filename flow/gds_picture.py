@@ -24,21 +24,46 @@ for inst in top.each_inst():
     top.shapes(outline).insert(box)
 if top.shapes(outline).is_empty():
     sys.exit("no macro found in the GDS")
+# The empty macro cells would be drawn with their names, so they leave the picture's copy.
+for inst in [inst for inst in top.each_inst() if inst.cell.name.startswith("fakeregfile")]:
+    inst.delete()
 
-# each M9 strap drawn as a thin line, so that the cells under it show
+# standard-cell area: the outlines of the placed logic cells, fill, decap and tap cells left out
+cells = layout.layer(1002, 0)
+area = db.Region()
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name.startswith(("fakeregfile", "FILLER", "DECAP", "TAPCELL")):
+        continue
+    area.insert(inst.bbox())
+if area.is_empty():
+    sys.exit("no standard cell found in the GDS")
+# closed over the gaps between neighbouring cells, so that the area reads as one
+close = round(0.5 / layout.dbu)
+top.shapes(cells).insert(area.merged().sized(close).sized(-close))
+
+# The grid is shown by its M5 straps, one thin line each. The M8 and M9 straps above them cover
+# 92% of the die and would hide the cells.
 grid = layout.layer(1001, 0)
-straps = db.Region(top.begin_shapes_rec(layout.layer(90, 0))).merged()
+straps = db.Region(top.begin_shapes_rec(layout.layer(50, 0))).merged()
 if straps.is_empty():
-    sys.exit("no M9 strap found in the GDS")
-line = round(0.15 / layout.dbu)
+    sys.exit("no M5 strap found in the GDS")
+line = round(0.25 / layout.dbu)
+lines = 0
 for polygon in straps.each():
     box = polygon.bbox()
+    # straps are 0.12 um wide and long, signal wires 0.024 um
+    if box.width() < round(0.1 / layout.dbu) or box.height() < 20 * box.width():
+        continue
     middle = box.center().x
     top.shapes(grid).insert(db.Box(middle - line // 2, box.bottom, middle + line // 2, box.top))
+    lines += 1
+if lines == 0:
+    sys.exit("no vertical M5 strap found in the GDS")
 
-# cell rows (M1) in grey, the M9 straps in red, the macros in dark blue
+# cell area in grey, the M5 straps in red, the macros in dark blue
 styles = [
-    ("19/0", 0xbdbdbd, 0xbdbdbd, 0, False),
+    ("1002/0", 0xbdbdbd, 0xbdbdbd, 0, False),
     ("1001/0", 0xcb181d, 0xcb181d, 0, False),
     ("1000/0", 0x08306b, 0x08306b, 0, False),
 ]
