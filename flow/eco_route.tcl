@@ -1,4 +1,4 @@
-# routing round of the hold ECO
+# routing round of the hold ECO; flow/eco_fill.tcl fills its database
 # The repair rounds leave their nets with global-route guides and every other net with its wires.
 # The router in this version cannot route a few nets of a routed block read from a database: read
 # afresh, it takes the routed block for a block to route. On route-02 it rerouted all 62,341 nets
@@ -89,11 +89,6 @@ if {$unrouted} {
   error "eco: $unrouted nets without wires after detailed routing"
 }
 
-set fill_cells {}
-foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${master}_ASAP7_75t_L
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+# The routed database is written at once, so that a later step that fails costs no routing: on
+# route-02 the fill step failed after 3 h 48 min of routing, before anything was written.
 write_db $::env(VSDB_ECO_OUT)

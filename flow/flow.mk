@@ -55,7 +55,7 @@ define vsdb_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco_repair eco ir check_placed timing stage_timing
+.PHONY: synth floorplan place cts grt route finish eco_repair eco_route eco ir check_placed timing stage_timing
 
 synth:
 	$(call vsdb_stage,synth,$(VSDB_SYNTH_IN),$(VSDB_RESULTS)/1_synth.odb, \
@@ -87,7 +87,7 @@ finish: route
 	  $(VSDB_ORFS) do-finish do-gds)
 
 # hold ECO on the routed database, as the flow variant eco: the FF and SS repair rounds, each in
-# a session of its own, then the routing round and the final report and GDS
+# a session of its own, the routing round, then fill, the final report and the GDS
 VSDB_ECO_RESULTS := $(VSDB_FINAL)
 VSDB_ECO_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   VSDB_DONT_USE="$(VSDB_DONT_USE)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
@@ -96,6 +96,7 @@ VSDB_ECO_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 VSDB_ECO_HOLD_MARGIN := 5
 VSDB_ECO_SETUP_MARGIN := 10
 VSDB_ECO_ROUTE_IN := $(VSDB_STAMPS)/eco_repair $(VSDB_ROOT)/flow/eco_route.tcl $(VSDB_ROOT)/flow/config_route.mk
+VSDB_ECO_FINISH_IN := $(VSDB_STAMPS)/eco_route $(VSDB_ROOT)/flow/eco_fill.tcl
 
 eco_repair: finish
 	$(call vsdb_stage,eco_repair,$(VSDB_ECO_IN),$(VSDB_ECO_RESULTS)/eco_ss.odb, \
@@ -105,10 +106,15 @@ eco_repair: finish
 	  $(VSDB_ECO_RUN) VSDB_CORNER=SS VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_ff.odb \
 	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_ss.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl)
 
-eco: eco_repair
-	$(call vsdb_stage,eco,$(VSDB_ECO_ROUTE_IN),$(VSDB_ECO_RESULTS)/6_final.gds, \
-	  $(VSDB_ECO_RUN) VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_ss.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/6_1_fill.odb \
-	    openroad -no_init -threads $(VSDB_ROUTE_CORES) -exit flow/eco_route.tcl && \
+eco_route: eco_repair
+	$(call vsdb_stage,eco_route,$(VSDB_ECO_ROUTE_IN),$(VSDB_ECO_RESULTS)/eco_routed.odb, \
+	  $(VSDB_ECO_RUN) VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_ss.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_routed.odb \
+	    openroad -no_init -threads $(VSDB_ROUTE_CORES) -exit flow/eco_route.tcl)
+
+eco: eco_route
+	$(call vsdb_stage,eco,$(VSDB_ECO_FINISH_IN),$(VSDB_ECO_RESULTS)/6_final.gds, \
+	  $(VSDB_ECO_RUN) VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_routed.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/6_1_fill.odb \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/eco_fill.tcl && \
 	  cp $(VSDB_RESULTS)/6_final.sdc $(VSDB_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(VSDB_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
