@@ -153,6 +153,17 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - 61,052 standard cells, 60.3%
 
+   * - eco-01
+     - route-02's routed database, ECO of commit 3eb2e30
+     - repair rounds, then the whole block routed again to 0 markers in 8 passes (3 h 44 min); the fill step failed, so no final database
+     - +12.5 func at SS in the SS round, before routing (estimate)
+     - 0 in the SS round
+     - met at FF with the 5 ps margin in the FF round
+     - 0
+     - 0 router markers; not written
+     - 20,296
+     - 20 hold buffers, 11 slew buffers, 4 clock delay buffers, 2 gates to ICGx8DC, 19 unloaded buffers removed
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -166,3 +177,4 @@ Records:
 - ``power.rst``: standard-cell power at the three loads, with the split and the macros
 - ``bist.rst``: March C- through the TAP on netlists, with a stuck read bit
 - ``route-02.rst``: the closure run, from synthesis of the new RTL to the routed database, its signoff run and the ECO's trials
+- ``eco-01.rst``: the ECO of route-02: macro clock skew, setup margin, why the routing round routes the whole block, and the fill step that failed after it

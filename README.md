@@ -11,9 +11,10 @@ in doc/interface.rst, and doc/integration.rst has the notes for chip integration
 
 The routed block of run route-02 before its hold ECO, 158 x 132 um, drawn from its GDS by
 flow/gds_picture.py: the 13 macros in dark blue (ten line macros in two rows against the north and
-south edges, three queue macros in the north-west corner), the M9 supply straps as red lines over
-92% of the die, and the cell rows in grey (M1) between them. runs/placed.png shows the placement
-coloured by unit.
+south edges, three queue macros in the north-west corner), the area of the placed logic cells in
+grey, and the power grid by its M5 straps as thin red lines (the M8 and M9 straps above them
+cover 92% of the die and would hide the cells). runs/placed.png shows the placement coloured by
+unit.
 
 ## Targets
 
@@ -24,7 +25,7 @@ and from the own checks on the same database, unless another run is named.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, routed | no negative slack | func -40.7 ps (9 endpoints, u_drain.head_select into line-macro read addresses), bist -105.2 ps (41, the same paths into the capture observation flops), shift +732.1 ps; TT and FF met | route-02 routed, signoff slack |
+| setup at SS, routed | no negative slack | func -40.7 ps (9 endpoints, u_drain.head_select into line-macro read addresses), bist -40.7 ps (the same endpoints, with setup into the capture observation flops over ten periods; -105.2 ps before), shift +732.1 ps; TT and FF met | route-02 routed, signoff slack (bist from `--only timing` with the bist constraints of commit a38ae4f) |
 | hold, every mode and corner | no negative slack | met: +0.011 ps at FF, +18.2 ps at SS (func); shift +6.8 ps at FF | route-02 routed, signoff slack |
 | slew | 0.32 ns | 28 pins over at SS, worst 0.691 ns on scan_en's first buffers | route-02 routed, signoff electrical |
 | clock-pin slew at TT | 60 ps | 42.6 ps, passes | route-02 routed, signoff clocks |
@@ -55,17 +56,23 @@ every path through a macro, the macro power and the IR figures are estimates.
 
 ## Status
 
-The design is not signed off. signoff's whole run on route-02's routed database passes every check
-but slack and electrical, which stand open in signoff/pending: setup at SS misses by 40.7 ps in
-func and 105.2 ps in bist, and 28 pins miss the slew limit. The hold ECO (make eco) did not finish
-on it: its repair rounds ran (slew repaired on 19 nets, 8 cells resized for setup), but its
-routing round first routed every net again, and after that was fixed it went over the whole die at
-the pace of a full router pass and was stopped for time. So there is no final database yet, and
-release 1.0 has not been made. The own checks on the routed database pass except clock skew
-(u_data5's write clock 1.1 ps after the register mean) and power (19 buffers that drive nothing,
-which the ECO now removes). `make handoff` built every hand-off view from the same routed
-database and checks/handoff.py read them back (HANDOFF PASS, runs/route-02.rst); they are to be
-rebuilt from the final database. Every open item stands in signoff/pending with its figure.
+The design is not signed off, and there is no final database. signoff's whole run on route-02's
+routed database passes every check but slack and electrical, which stand open in signoff/pending:
+setup at SS misses by 40.7 ps in func and in bist (the same nine read-address endpoints; bist's
+-105.2 ps into the capture observation flops went with a multicycle path whose proof is
+checks/observe_loads.py), and 28 pins miss the slew limit. The hold ECO (`make eco`, run eco-01)
+fixes these in its repair rounds: two delay buffers on each of the read clocks of u_data2 and
+u_data3, which arrive 62 ps before the register mean, and setup repair to a 10 ps margin bring
+setup at SS to +12.5 ps before routing; slew is repaired to a 10% margin and hold at FF to 5 ps.
+The router cannot route only the changed nets of a routed block, so the ECO routes the whole block
+again; that took 3 h 44 min and ended with 0 markers, but the fill step after it stopped on the
+SLVT fill and the routed database had not been written (runs/eco-01.rst). The script now writes
+it first and fills every threshold voltage; a rerun of `make eco` takes about four hours. Release
+1.0 has not been made. The own checks on the routed database pass except clock skew (u_data5's
+write clock 1.1 ps after the register mean) and power (19 buffers that drive nothing, which the
+ECO removes). `make handoff` built every hand-off view from the same routed database and
+checks/handoff.py read them back (HANDOFF PASS, runs/route-02.rst); they are to be rebuilt from
+the final database. Every open item stands in signoff/pending with its figure.
 
 Known weaknesses:
 
@@ -78,13 +85,15 @@ Known weaknesses:
   observation tap and its pin is only undone by the next stage's reconnection, and a fault that
   reaches two inputs of one XOR tree can cancel. The macro clock pins and the read-data wires
   into u_drain are observed by neither scan nor BIST.
-- The capture observation flops are clocked in bist mode (test_mode high), so signoff times the
-  macro-input XOR trees at the functional period there (-105.2 ps); whether capture is at speed is
-  not settled in the specification.
-- Detailed routing takes 3 h 49 min on 12 threads, about six CPU-hours a pass in the first four
-  passes, against two hours asked; the cause is not found (runs/route-02.rst). A routing round of
-  the ECO costs about one such pass, and the flow from synthesis to a signoff run is about six
-  hours, longer than a working session leaves for a release run.
+- The capture observation flops load in bist as well, where nothing reads them; bist.sdc times
+  setup into them over ten core periods (capture is clocked one shift period after the last shift
+  edge), and checks/observe_loads.py proves on the final netlist that only scan inputs and one
+  scan_out port read them.
+- Detailed routing takes 3 h 49 min on 12 threads (route-02; the ECO's routing of the whole block
+  3 h 44 min), about six CPU-hours a pass in the first four passes, against two hours asked; the
+  cause is not found (runs/route-02.rst). Since the ECO routes the whole block again, the flow
+  from synthesis through the ECO to a signoff run is about ten hours, longer than a working
+  session, so release 1.0 needs a shorter routing or an ECO that routes only its own nets.
 - In a shift-mode session OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1, so the flow's own shift timing gives axi_clk no latency; only signoff times the AXI
   branch in shift.
@@ -101,7 +110,7 @@ The design is flat, so no flat-timing script across levels is needed.
 | `make place`, `make timing`, `make ir` | the flow through placement, placed timing at SS, the IR estimate |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global route, detailed route, and fill, extraction and GDS |
 | `make stage_timing STAGE=5_1_grt CORNER=FF` | timing of a stage's database at one corner, in a session of its own |
-| `make eco` | the hold ECO on the routed database, one corner a session; its database is the final one |
+| `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session; the routing round, which routes the whole block again; fill, final report and GDS. Its database is the final one |
 | `make signoff` | the flow to GDS and the ECO, the whole signoff run and every own check on the final database |
 | `signoff run signoff/vsdb.toml -D final=base` | the whole signoff run on the routed database before the ECO |
 | `make -k final-checks VSDB_FINAL=$PWD/build/flow/results/asap7/vsdb/base VSDB_FINAL_STAGE=` | the own checks on that database, without running the ECO |
