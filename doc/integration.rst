@@ -549,8 +549,10 @@ Known weaknesses
   register and the reset term of the drain clock gate's enable. No port shows
   them.
 * Run route-02 meets hold in every mode and corner and IR drop, but misses
-  setup at SS (func -40.7 ps into line-macro read addresses, bist -105.2 ps into
-  the capture observation flops) and slew on 28 pins, and is not signed off.
-  Its hold ECO did not finish.
-* The capture observation flops are clocked in bist mode, so their XOR trees
-  are timed at the functional period there.
+  setup at SS (-40.7 ps in func and bist, into line-macro read addresses) and
+  slew on 28 pins, and is not signed off. Its hold ECO (run eco-01) repairs
+  these before routing, but routes the whole block again, and its routed
+  database was lost to a fill step that has since been fixed.
+* The capture observation flops load in bist as well, where nothing reads
+  them, so bist.sdc times setup into them over ten core periods; a chip that
+  applies capture at the functional period must time those paths itself.
