@@ -154,3 +154,22 @@ gave::
 bist now misses only where func does (-105.2 ps before), and checks/observe_loads.py is the proof
 that the note asks for (OBSERVE-LOADS PASS on that netlist, 59 flops, 58 scan inputs and one
 scan_out port).
+
+Routing time, one trial
+=======================
+
+The grid above the routing layers holds 516,936 V7 and 593,616 V8 cuts and the M8 and M9 straps,
+which the router loads into its region query. A trial routed route-02's global-route database
+with those shapes taken off (59,187 supply shapes on V7, V8, M8 and M9), one pass on 8 threads
+(``detailed_route -droute_end_iter 1``), while CI ran beside it for the first 24 minutes::
+
+    experiment: removed 59187 supply shapes on V7 V8 M8 M9
+    [INFO DRT-0199]   Number of violations = 23968.
+    [INFO DRT-0267] cpu time = 04:33:04, elapsed time = 00:35:25, memory = 19449.73 (MB), peak = 21205.57 (MB)
+
+route-01's first pass took 33 min on 8 threads with the full grid and route-02's 35 min on 12,
+with about 24,000 markers each time. Taking the shapes above M7 away saved memory (21 GB peak
+against 26 GB) and about a quarter of the CPU time (4.6 against 6.0 CPU-hours), but not the pass's
+wall time, and left the markers as they were, so they are not the cause of the long routing. The
+markers of the first pass sit on M2 to M4 (route-01's record), where global route uses 55%, 60%
+and 51% of the derated tracks; the next trial is to be on the lower layers' load.
