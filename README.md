@@ -20,8 +20,9 @@ unit.
 
 Run route-02 is the flow of commit ec9e2ff on the RTL of commit e614b5c, routed to 0 markers; the
 figures below come from `signoff run signoff/vsdb.toml -D final=base --record` on its routed
-database before the hold ECO (runs/route-02.rst), since the ECO's routing round did not finish,
-and from the own checks on the same database, unless another run is named.
+database before the hold ECO (runs/route-02.rst), since the ECO (run eco-01, flow of commit
+3eb2e30) left no final database, and from the own checks on the same database, unless another
+run is named. The ECO's own figures, estimates before its routing, are in runs/eco-01.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
