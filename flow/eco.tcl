@@ -34,7 +34,68 @@ proc read_extracted {platform file} {
   write_spef $file
   read_spef $file
 }
-read_extracted $platform $out/before_$corner.spef
+# Buffers and inverters whose output drives nothing are removed: the routed block of route-02 had
+# 19, delay buffers of the tree balance and repair buffers that lost their only load when the
+# observation taps moved back to the macro pins.
+# Returns the names of their input nets, which are routed again.
+proc remove_unloaded {block corner} {
+  set unloaded_inputs {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    # clkload cells are the tree builder's dummy loads, which balance a branch on purpose
+    if {![regexp {^(BUF|INV|HB)} $master] || [string match clkload* [$inst getName]]} continue
+    set loaded 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+          set loaded 1
+        }
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $net
+      }
+    }
+    if {$loaded} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    foreach net $inputs {
+      lappend unloaded_inputs [$net getName]
+    }
+    puts "eco $corner: $master [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+  }
+  puts "eco $corner: [llength $unloaded_inputs] unloaded buffers removed"
+  return $unloaded_inputs
+}
+
+# The same rounds run before detailed routing on the global-route database
+# (VSDB_ECO_PARASITICS=global_route), with the flow's layer adjustments and global-route
+# parasitics, so that the routed block starts with what the rounds would otherwise change after
+# routing.
+set parasitics extracted
+if {[info exists ::env(VSDB_ECO_PARASITICS)]} {
+  set parasitics $::env(VSDB_ECO_PARASITICS)
+}
+if {$parasitics eq "global_route"} {
+  # before the global route is loaded, which would keep the removed nets (EST-0104)
+  set unloaded_inputs [remove_unloaded $block $corner]
+  source [file join [file dirname [info script]] grt_pre.tcl]
+  if {![grt::have_routes]} {
+    error "eco: $::env(VSDB_ECO_IN) has no global route"
+  }
+  estimate_parasitics -global_routing
+} elseif {$parasitics eq "extracted"} {
+  read_extracted $platform $out/before_$corner.spef
+} else {
+  error "eco: unknown VSDB_ECO_PARASITICS $parasitics"
+}
 
 # slack before
 # Setup is read in the functional mode and hold with both test controls free.
@@ -64,49 +125,21 @@ slack_summary $out/before_$corner.txt
 set_false_path -from [get_ports {test_mode scan_en}]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
-# Buffers and inverters whose output drives nothing are removed: the routed block of route-02 had
-# 19, delay buffers of the tree balance and repair buffers that lost their only load when the
-# observation taps moved back to the macro pins. Their input nets are routed again.
-set unloaded_inputs {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  # clkload cells are the tree builder's dummy loads, which balance a branch on purpose
-  if {![regexp {^(BUF|INV|HB)} $master] || [string match clkload* [$inst getName]]} continue
-  set loaded 0
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$iterm isOutputSignal]} {
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        set loaded 1
-      }
-    } elseif {[$iterm isInputSignal]} {
-      lappend inputs $net
-    }
-  }
-  if {$loaded} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
-      $iterm disconnect
-      odb::dbNet_destroy $net
-    }
-  }
-  foreach net $inputs {
-    lappend unloaded_inputs [$net getName]
-  }
-  puts "eco $corner: $master [$inst getName] drives nothing and is removed"
-  odb::dbInst_destroy $inst
+if {$parasitics eq "extracted"} {
+  set unloaded_inputs [remove_unloaded $block $corner]
 }
-puts "eco $corner: [llength $unloaded_inputs] unloaded buffers removed"
 
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
-global_route -start_incremental
+# On the routed block the repairs run inside the incremental global route. On global-route
+# parasitics they run outside it, as in the flow's own global-route stage, and the incremental
+# route covers the legalization (inside it, repair_timing stopped with EST-0104).
+if {$parasitics eq "extracted"} {
+  global_route -start_incremental
+}
 
 # Slew and capacitance: at SS, where they bind, ahead of the hold and setup repair, with both
 # test controls free so that their own nets are repaired too. On route-01's routed block the
@@ -122,7 +155,7 @@ if {$corner eq "SS"} {
 if {$corner eq "SS"} {
   source [file join [file dirname [info script]] eco_clock.tcl]
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  eco_macro_clocks
+  eco_macro_clocks $::env(VSDB_ECO_CLOCK_TRIGGER) $::env(VSDB_ECO_CLOCK_TARGET)
   eco_late_macro_clocks
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
@@ -142,6 +175,9 @@ if {$corner eq "SS"} {
 
 # observation taps back on their macro pins' nets
 source [file join [file dirname [info script]] observe.tcl]
+if {$parasitics eq "global_route"} {
+  global_route -start_incremental
+}
 set observe_nets [observe_reconnect]
 
 # Cells the repair left alone are locked while the new and resized ones are legalized, so that
@@ -190,5 +226,11 @@ dict for {name net} $touched {
 puts "eco $corner: [dict size $touched] nets to route"
 # Congestion that the routed block already carries is left to the detailed router.
 global_route -end_incremental -allow_congestion
+
+# slack after the round, on global-route parasitics before detailed routing
+if {$parasitics eq "global_route"} {
+  estimate_parasitics -global_routing
+  slack_summary $out/after_$corner.txt
+}
 
 write_db $::env(VSDB_ECO_OUT)

@@ -71,7 +71,10 @@ proc eco_remove_clock_buffer {buffer} {
   remove_buffers [get_cells $buffer]
 }
 
-proc eco_macro_clocks {} {
+# A port is taken up when its inputs' setup slack is under trigger, and buffers go on while it is
+# under target (after routing: 0 and 5 ps; before detailed routing, where the routed wires of the
+# read-address paths cost route-02 about 37 ps against global route, more).
+proc eco_macro_clocks {{trigger 0} {target 5}} {
   set block [ord::get_db_block]
   set mean [eco_register_mean core_clk]
   puts [format "eco: core_clk register mean %.1f ps" $mean]
@@ -89,12 +92,12 @@ proc eco_macro_clocks {} {
       set in_pins [get_pins -quiet [lmap pattern $inputs {string cat $name / $pattern}]]
       set out_pins [get_pins -quiet [lmap pattern $outputs {string cat $name / $pattern}]]
       set setup_in [eco_worst max $in_pins]
-      if {$setup_in >= 0} continue
+      if {$setup_in >= $trigger} continue
       set start [get_property $pin arrival_max_rise]
       set latest [expr {min($start + 0.6 * ($mean - $start), $mean - 5)}]
       puts [format "eco: %s setup %.1f ps at its inputs, clock %.1f ps, at most %.1f ps" \
         $pin_name $setup_in $start $latest]
-      for {set count 0} {$count < 4 && $setup_in < 5} {incr count} {
+      for {set count 0} {$count < 4 && $setup_in < $target} {incr count} {
         set buffer [eco_insert_clock_buffer $pin_name]
         set arrival [get_property $pin arrival_max_rise]
         set setup_in [eco_worst max $in_pins]

@@ -4,15 +4,44 @@
 # afresh, it takes the routed block for a block to route. On route-02 it rerouted all 62,341 nets
 # over their own wires while they kept their guides (1,538,116 markers at 60% of its first pass),
 # and with the guides of the routed nets cleared it broke the wires that crossed its first
-# workers' edges (963,780 markers at 30%). So every signal net loses its wires here and the block
-# is routed again from its guides, with the settings of the flow's own routing stage: the global
-# route of route-02 for the nets that the ECO left alone, and the incremental global route of the
-# repair rounds for the rest.
+# workers' edges (963,780 markers at 30%). Holding every routed net as a special net in place
+# (setSpecial, its wire moved aside) routed the changed nets but corrupted the heap when the
+# router wrote its result.
+#
+# So the changed nets are routed in a scratch block read from the block's DEF, in which every
+# other net is a special net with its wires as special shapes of the same geometry
+# (flow/eco_held.py special, flow/eco_route_held.tcl), and their wiring is copied back from the
+# scratch block's DEF with the wire encoder (flow/eco_held.py wires). On the kit's small example
+# block (gcd, 141 of 431 nets cut) this routed to 0 markers in seconds and left the other 290
+# nets' wires as they were, and the kit's KLayout deck then read 7 corner-to-corner spacings of
+# 18 to 20 nm (M2.S.6, M3.S.6) between new and held wires, which the router's rule (18 nm) allows;
+# signoff's drc judges the result. VSDB_ECO_ROUTE_FULL=1 routes the whole block again from its
+# guides instead, with the settings of the flow's own routing stage (about four hours).
 set platform $::env(PLATFORM_DIR)
 set out $::env(VSDB_ECO_REPORTS)
 file mkdir $out
 read_db $::env(VSDB_ECO_IN)
 set block [ord::get_db_block]
+
+# nets with two or more pins and no wires: the nets that the repair rounds changed
+proc unrouted_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# With the ECO's fixes made before detailed routing, the rounds on the routed block may change
+# nothing; the routed block then goes on as it is.
+if {[llength [unrouted_nets $block]] == 0} {
+  puts "eco route: every net keeps its wires, nothing to route"
+  write_db $::env(VSDB_ECO_OUT)
+  exit
+}
 
 proc unguided_nets {block} {
   set found {}
@@ -59,6 +88,91 @@ if {[llength $unguided]} {
   error "eco: [llength $unguided] nets without guides, [lmap net [lrange $unguided 0 4] {$net getName}]"
 }
 
+# The changed nets are routed in a scratch block in which every other net is held as a special
+# net (flow/eco_held.py, flow/eco_route_held.tcl), and their new wires are copied back here.
+# VSDB_ECO_ROUTE_FULL=1 routes the whole block again instead, as before.
+proc eco_wire_begin {name} {
+  global block eco_encoder eco_rule
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    error "eco route: $name is no net without wires"
+  }
+  set eco_rule [$net getNonDefaultRule]
+  set eco_encoder [odb::dbWireEncoder]
+  $eco_encoder begin [odb::dbWire_create $net]
+}
+proc eco_wire_path {layer_name taper} {
+  global tech eco_encoder eco_rule
+  set layer [$tech findLayer $layer_name]
+  set rule NULL
+  if {$eco_rule ne "NULL" && !$taper} {
+    set rule [$eco_rule getLayerRule $layer]
+  }
+  if {$rule eq "NULL"} {
+    $eco_encoder newPath $layer ROUTED
+  } else {
+    $eco_encoder newPath $layer ROUTED $rule
+  }
+}
+proc eco_wire_point {x y {ext ""}} {
+  global eco_encoder
+  if {$ext eq ""} {
+    $eco_encoder addPoint $x $y
+  } else {
+    $eco_encoder addPoint $x $y $ext
+  }
+}
+proc eco_wire_via {name} {
+  global block tech eco_encoder
+  set via [$tech findVia $name]
+  if {$via ne "NULL"} {
+    $eco_encoder addTechVia $via
+  } else {
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      error "eco route: no via $name"
+    }
+    $eco_encoder addVia $via
+  }
+}
+proc eco_wire_rect {x0 y0 x1 y1} {
+  global eco_encoder
+  $eco_encoder addRect $x0 $y0 $x1 $y1
+}
+proc eco_wire_end {} {
+  global eco_encoder
+  $eco_encoder end
+}
+
+set full [expr {[info exists ::env(VSDB_ECO_ROUTE_FULL)] && $::env(VSDB_ECO_ROUTE_FULL)}]
+if {!$full} {
+  set scratch $out/held
+  file mkdir $scratch
+  set to_route [unrouted_nets $block]
+  set guides [open $scratch/guides.tcl w]
+  set names [open $scratch/nets.txt w]
+  foreach net $to_route {
+    puts $names [$net getName]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $guides [list eco_guide [$net getName] [[$guide getLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax]]
+    }
+  }
+  close $guides
+  close $names
+  puts "eco route: [llength $to_route] nets to route in a scratch block, every other net held"
+  write_def $scratch/block.def
+  set here [file dirname [info script]]
+  puts [exec python3 $here/eco_held.py special $scratch/block.def \
+    $platform/lef/asap7_tech_1x_201209.lef $scratch/held.def]
+  set lefs [list $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeregfile_32x46.lef]
+  exec env VSDB_HELD_DIR=$scratch VSDB_HELD_LEFS=$lefs openroad -no_init -threads $::env(VSDB_ROUTE_CORES) -exit \
+    $here/eco_route_held.tcl > $scratch/route.log 2>@1
+  puts [exec grep {eco route:\|DRT-0199\|DRT-0267} $scratch/route.log]
+  puts [exec python3 $here/eco_held.py wires $scratch/routed.def $scratch/nets.txt $scratch/wires.tcl]
+  source $scratch/wires.tcl
+} else {
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -78,13 +192,8 @@ puts "eco route: $markers router markers"
 if {$markers} {
   error "eco: $markers router markers after detailed routing ($out/route_drc.rpt)"
 }
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
 }
+set unrouted [llength [unrouted_nets $block]]
 if {$unrouted} {
   error "eco: $unrouted nets without wires after detailed routing"
 }

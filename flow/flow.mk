@@ -3,7 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # placement and repair results depend on the thread count, so it is fixed
 NUM_CORES := 8
 # detailed routing runs alone, with the thread count set in config_route.mk
-VSDB_ROUTE_CORES := $(shell sed -n 's/^export VSDB_ROUTE_CORES = //p' $(VSDB_ROOT)/flow/config_route.mk)
+vsdb_route_setting = $(shell sed -n 's/^export $(1) = //p' $(VSDB_ROOT)/flow/config_route.mk)
+VSDB_ROUTE_CORES := $(call vsdb_route_setting,VSDB_ROUTE_CORES)
 
 VSDB_WORK := $(VSDB_ROOT)/build/flow
 VSDB_RESULTS := $(VSDB_WORK)/results/asap7/vsdb/base
@@ -36,7 +37,7 @@ VSDB_CTS_IN := $(VSDB_STAMPS)/place $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/flo
   $(VSDB_ROOT)/constraints/func.sdc \
   $(addprefix $(VSDB_ROOT)/flow/, cts_pre.tcl cts_post.tcl cts_balance.tcl cts_report.tcl observe.tcl)
 VSDB_GRT_IN := $(VSDB_STAMPS)/cts $(VSDB_ROOT)/flow/config_cts.mk $(VSDB_ROOT)/flow/config_route.mk $(addprefix $(VSDB_ROOT)/flow/, \
-  grt_pre.tcl grt_post.tcl cts_report.tcl observe.tcl)
+  grt_pre.tcl grt_post.tcl cts_report.tcl observe.tcl eco.tcl eco_clock.tcl) $(VSDB_ROOT)/constraints/func.sdc
 VSDB_ROUTE_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk
 VSDB_FINISH_IN := $(VSDB_STAMPS)/route $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/final_pre.tcl
 VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/eco_clock.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
@@ -73,9 +74,22 @@ cts: place
 	$(call vsdb_stage,cts,$(VSDB_CTS_IN),$(VSDB_RESULTS)/4_cts.odb, \
 	  $(VSDB_ORFS) do-cts)
 
+# global route, then the ECO's FF and SS rounds on global-route parasitics (flow/eco.tcl), so
+# that detailed routing starts from what the ECO would otherwise change on the routed block
+VSDB_GRT_ECO_RUN = $(VSDB_ECO_RUN) VSDB_ECO_PARASITICS=global_route \
+  VSDB_ECO_REPORTS=$(VSDB_REPORTS)/grt_eco \
+  VSDB_ECO_HOLD_MARGIN=$(call vsdb_route_setting,VSDB_GRT_ECO_HOLD_MARGIN) \
+  VSDB_ECO_SETUP_MARGIN=$(call vsdb_route_setting,VSDB_GRT_ECO_SETUP_MARGIN) \
+  VSDB_ECO_CLOCK_TRIGGER=$(call vsdb_route_setting,VSDB_GRT_ECO_CLOCK_TRIGGER) \
+  VSDB_ECO_CLOCK_TARGET=$(call vsdb_route_setting,VSDB_GRT_ECO_CLOCK_TARGET)
 grt: cts
 	$(call vsdb_stage,grt,$(VSDB_GRT_IN),$(VSDB_RESULTS)/5_1_grt.odb, \
-	  $(VSDB_ORFS) do-5_1_grt)
+	  $(VSDB_ORFS) do-5_1_grt && \
+	  cp $(VSDB_RESULTS)/5_1_grt.odb $(VSDB_RESULTS)/5_1_grt_flow.odb && \
+	  $(VSDB_GRT_ECO_RUN) VSDB_CORNER=FF VSDB_ECO_IN=$(VSDB_RESULTS)/5_1_grt_flow.odb \
+	    VSDB_ECO_OUT=$(VSDB_RESULTS)/5_1_grt_ff.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
+	  $(VSDB_GRT_ECO_RUN) VSDB_CORNER=SS VSDB_ECO_IN=$(VSDB_RESULTS)/5_1_grt_ff.odb \
+	    VSDB_ECO_OUT=$(VSDB_RESULTS)/5_1_grt.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl)
 
 route: grt
 	$(call vsdb_stage,route,$(VSDB_ROUTE_IN),$(VSDB_RESULTS)/5_route.odb, \
@@ -92,10 +106,14 @@ VSDB_ECO_RESULTS := $(VSDB_FINAL)
 VSDB_ECO_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   VSDB_DONT_USE="$(VSDB_DONT_USE)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   VSDB_ECO_REPORTS=$(VSDB_WORK)/reports/asap7/vsdb/eco VSDB_ECO_HOLD_MARGIN=$(VSDB_ECO_HOLD_MARGIN) \
-  VSDB_ECO_SETUP_MARGIN=$(VSDB_ECO_SETUP_MARGIN) VSDB_ROUTE_CORES=$(VSDB_ROUTE_CORES)
+  VSDB_ECO_SETUP_MARGIN=$(VSDB_ECO_SETUP_MARGIN) VSDB_ROUTE_CORES=$(VSDB_ROUTE_CORES) \
+  VSDB_ECO_CLOCK_TRIGGER=$(VSDB_ECO_CLOCK_TRIGGER) VSDB_ECO_CLOCK_TARGET=$(VSDB_ECO_CLOCK_TARGET)
 VSDB_ECO_HOLD_MARGIN := 5
 VSDB_ECO_SETUP_MARGIN := 10
-VSDB_ECO_ROUTE_IN := $(VSDB_STAMPS)/eco_repair $(VSDB_ROOT)/flow/eco_route.tcl $(VSDB_ROOT)/flow/config_route.mk
+VSDB_ECO_CLOCK_TRIGGER := 0
+VSDB_ECO_CLOCK_TARGET := 5
+VSDB_ECO_ROUTE_IN := $(VSDB_STAMPS)/eco_repair $(VSDB_ROOT)/flow/eco_route.tcl $(VSDB_ROOT)/flow/config_route.mk \
+  $(VSDB_ROOT)/flow/eco_held.py $(VSDB_ROOT)/flow/eco_route_held.tcl
 VSDB_ECO_FINISH_IN := $(VSDB_STAMPS)/eco_route $(VSDB_ROOT)/flow/eco_fill.tcl
 
 eco_repair: finish

@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+"""DEF rewriting for the ECO's routing round (flow/eco_route.tcl).
+
+The router routes only the nets that the repair rounds changed when every other net is a special
+net whose wires are special shapes: it routes no special net and keeps clear of their shapes.
+Done in place on the routed database, the router stops with a corrupted heap when it writes its
+result, so the round routes a scratch block read from a DEF and copies the new wires back.
+
+  eco_held.py special BLOCK.def TECH.lef OUT.def
+      OUT.def is BLOCK.def with every net that has wiring moved to SPECIALNETS, its wiring as
+      special rectangles and vias of the same geometry. Nets without wiring stay in NETS.
+  eco_held.py wires ROUTED.def NETS.txt OUT.tcl
+      OUT.tcl rebuilds the wiring of the nets named in NETS.txt (one a line) from ROUTED.def with
+      odb::dbWireEncoder; it fails on a named net that has no wiring there.
+
+Either mode exits non-zero on wiring it cannot read (points after a via in one element,
+TAPERRULE, POLYGON or an unknown token), so that no net is held or rebuilt with shapes missing.
+"""
+import re
+import sys
+
+TOKEN = re.compile(r'\(|\)|;|[^\s()]+')
+
+
+def section(text, name):
+    start = re.search(rf'^{name} (\d+) ;\n', text, re.M)
+    end = re.search(rf'^END {name}\n', text, re.M)
+    if not start or not end:
+        raise SystemExit(f'eco_held: no {name} section')
+    return start, end
+
+
+def entries(body):
+    """(name, tokens, raw text) of each '- name ... ;' entry"""
+    out = []
+    for raw in re.findall(r'\s*-\s.*?;(?=\s*(?:-\s|$))', body, re.S):
+        tokens = TOKEN.findall(raw)
+        if tokens[0] != '-':
+            raise SystemExit(f'eco_held: unparsed entry {raw[:80]}')
+        out.append((tokens[1], tokens, raw))
+    return out
+
+
+def split_entry(tokens):
+    """connections, other '+' statements, wiring elements of a NETS entry"""
+    head = []
+    plus = []
+    wiring = []
+    i = 2
+    while i < len(tokens) and tokens[i] != '+' and tokens[i] != ';':
+        head.append(tokens[i])
+        i += 1
+    while i < len(tokens) and tokens[i] != ';':
+        # tokens[i] is '+'
+        key = tokens[i + 1]
+        j = i + 2
+        body = []
+        while j < len(tokens) and tokens[j] not in ('+', ';'):
+            body.append(tokens[j])
+            j += 1
+        if key in ('ROUTED', 'FIXED', 'COVER', 'NOSHIELD'):
+            element = []
+            for tok in body:
+                if tok == 'NEW':
+                    wiring.append(element)
+                    element = []
+                else:
+                    element.append(tok)
+            wiring.append(element)
+        else:
+            plus.append([key] + body)
+        i = j
+    return head, plus, [e for e in wiring if e]
+
+
+def parse_point(tokens, i, prev):
+    """tokens[i] is '('; returns (x, y, ext or None), next index"""
+    j = tokens.index(')', i)
+    values = tokens[i + 1:j]
+    if len(values) not in (2, 3):
+        raise ValueError(f'point {values}')
+    x = prev[0] if values[0] == '*' else int(values[0])
+    y = prev[1] if values[1] == '*' else int(values[1])
+    ext = None
+    if len(values) == 3 and values[2] != '*':
+        ext = int(values[2])
+    return (x, y, ext), j + 1
+
+
+def element_items(tokens):
+    """layer, taper and the items of one wiring element: ('p', x, y, ext), ('v', via),
+    ('r', dx0, dy0, dx1, dy1), ('virtual', x, y)"""
+    layer = tokens[0]
+    items = []
+    taper = False
+    prev = None
+    after_via = False
+    i = 1
+    while i < len(tokens):
+        tok = tokens[i]
+        if tok == 'TAPER':
+            taper = True
+            i += 1
+        elif tok in ('TAPERRULE', 'POLYGON'):
+            raise ValueError(tok)
+        elif tok in ('STYLE', 'MASK'):
+            i += 2
+        elif tok == '(':
+            if after_via:
+                raise ValueError('points after a via')
+            point, i = parse_point(tokens, i, prev)
+            items.append(('p',) + point)
+            prev = point
+        elif tok == 'VIRTUAL':
+            point, i = parse_point(tokens, i + 1, prev)
+            items.append(('virtual', point[0], point[1]))
+            prev = point
+        elif tok == 'RECT':
+            j = tokens.index(')', i + 1)
+            items.append(('r',) + tuple(int(v) for v in tokens[i + 2:j]))
+            i = j + 1
+        elif re.match(r'^[A-Za-z_]', tok):
+            if prev is None:
+                raise ValueError(f'via {tok} without a point')
+            items.append(('v', tok))
+            after_via = True
+            i += 1
+        else:
+            raise ValueError(f'token {tok}')
+    return layer, taper, items
+
+
+def lef_widths(path):
+    widths = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        start = re.match(r'^LAYER (\S+)\s*$', line)
+        if start and layer is None:
+            layer = start.group(1)
+        elif re.match(rf'^END {re.escape(layer)}\s*$', line) if layer else False:
+            layer = None
+        elif layer and len(words) >= 2 and words[0] == 'WIDTH' and layer not in widths:
+            widths[layer] = float(words[1])
+    return widths
+
+
+def special(block_def, tech_lef, out_def):
+    text = open(block_def).read()
+    units = int(re.search(r'^UNITS DISTANCE MICRONS (\d+) ;', text, re.M).group(1))
+    widths = {name: round(w * units) for name, w in lef_widths(tech_lef).items()}
+    rules = {}
+    if re.search(r'^NONDEFAULTRULES', text, re.M):
+        start, end = section(text, 'NONDEFAULTRULES')
+        for name, tokens, raw in entries(text[start.end():end.start()]):
+            rules[name] = {m.group(1): int(m.group(2))
+                           for m in re.finditer(r'\+ LAYER (\S+) WIDTH (\d+)', raw)}
+    start, end = section(text, 'NETS')
+    keep = []
+    held = []
+    shapes = 0
+    for name, tokens, raw in entries(text[start.end():end.start()]):
+        head, plus, wiring = split_entry(tokens)
+        if not wiring:
+            keep.append(raw)
+            continue
+        rule = {}
+        for statement in plus:
+            if statement[0] == 'NONDEFAULTRULE':
+                rule = rules[statement[1]]
+        lines = [f'    - {name} ' + ' '.join(head).replace('( ', '(').replace(' )', ')')
+                 .replace('(', '( ').replace(')', ' )')]
+        for statement in plus:
+            if statement[0] == 'USE':
+                lines.append(f'      + USE {statement[1]}')
+        for element in wiring:
+            try:
+                layer, taper, items = element_items(element)
+            except ValueError as error:
+                raise SystemExit(f'eco_held: net {name}: {error} in {" ".join(element)}')
+            width = widths[layer] if taper or layer not in rule else rule[layer]
+            half = width // 2
+            prev = None
+            for item in items:
+                if item[0] == 'p':
+                    x, y, ext = item[1:]
+                    if prev is not None:
+                        e0 = half if prev[2] is None else prev[2]
+                        e1 = half if ext is None else ext
+                        (x0, y0, a), (x1, y1, b) = sorted([(prev[0], prev[1], e0), (x, y, e1)])
+                        if x0 == x1:
+                            box = (x0 - half, y0 - a, x1 + half, y1 + b)
+                        elif y0 == y1:
+                            box = (x0 - a, y0 - half, x1 + b, y1 + half)
+                        else:
+                            raise SystemExit(f'eco_held: net {name}: diagonal wire')
+                        lines.append(f'      + RECT {layer} ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )')
+                        shapes += 1
+                    prev = (x, y, ext)
+                elif item[0] == 'virtual':
+                    prev = (item[1], item[2], None)
+                elif item[0] == 'r':
+                    dx0, dy0, dx1, dy1 = item[1:]
+                    lines.append(f'      + RECT {layer} ( {prev[0] + dx0} {prev[1] + dy0} ) '
+                                 f'( {prev[0] + dx1} {prev[1] + dy1} )')
+                    shapes += 1
+                elif item[0] == 'v':
+                    lines.append(f'      + ROUTED {layer} 0 ( {prev[0]} {prev[1]} ) {item[1]}')
+                    shapes += 1
+        held.append('\n'.join(lines) + ' ;\n')
+    sstart, send = section(text, 'SPECIALNETS')
+    count = int(sstart.group(1))
+    out = (text[:sstart.start()] + f'SPECIALNETS {count + len(held)} ;\n' +
+           text[sstart.end():send.start()] + ''.join(held) + text[send.start():start.start()] +
+           f'NETS {len(keep)} ;\n' + ''.join(r.lstrip('\n') + '\n' for r in keep) + text[end.start():])
+    open(out_def, 'w').write(out)
+    print(f'eco_held: {len(held)} nets held as special nets with {shapes} shapes, '
+          f'{len(keep)} nets left to route')
+
+
+def wires(routed_def, names_file, out_tcl):
+    text = open(routed_def).read()
+    wanted = [line.strip() for line in open(names_file) if line.strip()]
+    start, end = section(text, 'NETS')
+    found = {}
+    for name, tokens, raw in entries(text[start.end():end.start()]):
+        unescaped = name.replace('\\', '')
+        if unescaped in wanted or name in wanted:
+            found[unescaped if unescaped in wanted else name] = split_entry(tokens)[2]
+    missing = [n for n in wanted if n not in found or not found[n]]
+    if missing:
+        raise SystemExit(f'eco_held: {len(missing)} nets without wiring in {routed_def}: {missing[:5]}')
+    lines = ['# generated by flow/eco_held.py from the routed scratch block']
+    for name, wiring in found.items():
+        lines.append(f'eco_wire_begin {{{name}}}')
+        for element in wiring:
+            try:
+                layer, taper, items = element_items(element)
+            except ValueError as error:
+                raise SystemExit(f'eco_held: net {name}: {error}')
+            lines.append(f'eco_wire_path {layer} {int(taper)}')
+            for item in items:
+                if item[0] == 'p':
+                    lines.append(f'eco_wire_point {item[1]} {item[2]}' + ('' if item[3] is None else f' {item[3]}'))
+                elif item[0] == 'virtual':
+                    raise SystemExit(f'eco_held: net {name}: VIRTUAL in routed wiring')
+                elif item[0] == 'r':
+                    lines.append('eco_wire_rect ' + ' '.join(str(v) for v in item[1:]))
+                elif item[0] == 'v':
+                    lines.append(f'eco_wire_via {item[1]}')
+        lines.append('eco_wire_end')
+    open(out_tcl, 'w').write('\n'.join(lines) + '\n')
+    print(f'eco_held: wiring of {len(found)} nets written')
+
+
+def main():
+    if len(sys.argv) == 5 and sys.argv[1] == 'special':
+        special(*sys.argv[2:])
+    elif len(sys.argv) == 5 and sys.argv[1] == 'wires':
+        wires(*sys.argv[2:])
+    else:
+        sys.exit(__doc__)
+
+
+if __name__ == '__main__':
+    main()
