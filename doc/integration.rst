@@ -551,8 +551,11 @@ Known weaknesses
 * Run route-02 meets hold in every mode and corner and IR drop, but misses
   setup at SS (-40.7 ps in func and bist, into line-macro read addresses) and
   slew on 28 pins, and is not signed off. Its hold ECO (run eco-01) repairs
-  these before routing, but routes the whole block again, and its routed
-  database was lost to a fill step that has since been fixed.
+  these before routing, but routed the whole block again, and its routed
+  database was lost to a fill step that has since been fixed. Run route-03
+  makes the same repairs on the global-route database, before detailed
+  routing, but its detailed routing was stopped after the first pass for
+  time, so no routed database has them yet.
 * The capture observation flops load in bist as well, where nothing reads
   them, so bist.sdc times setup into them over ten core periods; a chip that
   applies capture at the functional period must time those paths itself.

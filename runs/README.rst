@@ -164,6 +164,17 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - 20 hold buffers, 11 slew buffers, 4 clock delay buffers, 2 gates to ICGx8DC, 19 unloaded buffers removed
 
+   * - route-03
+     - RTL of e614b5c, flow of commit e38440d (the ECO's rounds on the global-route database)
+     - global route and the ECO rounds; detailed routing stopped after its first pass (1 h 1 min on 14 threads, 24,458 markers)
+     - +21.1 func at SS after the rounds (global-route parasitics, estimate)
+     - 0 after the rounds (estimate)
+     - +9.3 at FF, +25.5 at SS (estimate)
+     - 0
+     - not routed
+     - 20,296
+     - as route-02, then 19 unloaded buffers removed, 18 slew buffers, 4 clock delay buffers, 1 gate to ICGx8DC
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -178,3 +189,4 @@ Records:
 - ``bist.rst``: March C- through the TAP on netlists, with a stuck read bit
 - ``route-02.rst``: the closure run, from synthesis of the new RTL to the routed database, its signoff run and the ECO's trials
 - ``eco-01.rst``: the ECO of route-02: macro clock skew, setup margin, why the routing round routes the whole block, and the fill step that failed after it
+- ``route-03.rst``: the ECO's rounds moved before detailed routing, the ECO's routing of its own nets in a scratch block, and why detailed routing is slow

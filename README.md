@@ -22,7 +22,9 @@ Run route-02 is the flow of commit ec9e2ff on the RTL of commit e614b5c, routed 
 figures below come from `signoff run signoff/vsdb.toml -D final=base --record` on its routed
 database before the hold ECO (runs/route-02.rst), since the ECO (run eco-01, flow of commit
 3eb2e30) left no final database, and from the own checks on the same database, unless another
-run is named. The ECO's own figures, estimates before its routing, are in runs/eco-01.rst.
+run is named. The ECO's own figures, estimates before its routing, are in runs/eco-01.rst; run
+route-03 (flow of commit e38440d, runs/route-03.rst) stopped in detailed routing, so its
+global-route estimates stand there and not here.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -61,19 +63,26 @@ The design is not signed off, and there is no final database. signoff's whole ru
 routed database passes every check but slack and electrical, which stand open in signoff/pending:
 setup at SS misses by 40.7 ps in func and in bist (the same nine read-address endpoints; bist's
 -105.2 ps into the capture observation flops went with a multicycle path whose proof is
-checks/observe_loads.py), and 28 pins miss the slew limit. The hold ECO (`make eco`, run eco-01)
-fixes these in its repair rounds: two delay buffers on each of the read clocks of u_data2 and
-u_data3, which arrive 62 ps before the register mean, and setup repair to a 10 ps margin bring
-setup at SS to +12.5 ps before routing; slew is repaired to a 10% margin and hold at FF to 5 ps.
-The router cannot route only the changed nets of a routed block, so the ECO routes the whole block
-again; that took 3 h 44 min and ended with 0 markers, but the fill step after it stopped on the
-SLVT fill and the routed database had not been written (runs/eco-01.rst). The script now writes
-it first and fills every threshold voltage; a rerun of `make eco` takes about four hours. Release
-1.0 has not been made. The own checks on the routed database pass except clock skew (u_data5's
-write clock 1.1 ps after the register mean) and power (19 buffers that drive nothing, which the
-ECO removes). `make handoff` built every hand-off view from the same routed database and
-checks/handoff.py read them back (HANDOFF PASS, runs/route-02.rst); they are to be rebuilt from
-the final database. Every open item stands in signoff/pending with its figure.
+checks/observe_loads.py), and 28 pins miss the slew limit. The own checks on that database pass
+except clock skew (u_data5's write clock 1.1 ps after the register mean) and power (19 buffers
+that drive nothing). `make handoff` built every hand-off view from it and checks/handoff.py read
+them back (HANDOFF PASS, runs/route-02.rst); they are to be rebuilt from the final database.
+Release 1.0 has not been made.
+
+Run route-03 (runs/route-03.rst) moved the ECO's repair rounds ahead of detailed routing: the
+`grt` stage now runs them on the global-route database. There they removed the 19 unloaded
+buffers, repaired 12 slew misses on the test controls' nets (the flow's own repair holds
+scan_en and test_mode at 0, so their nets had never been repaired; that was the cause of
+route-02's slew misses), put two delay buffers on each of the read clocks of u_data2 and u_data3,
+gave u_data5's read gate ICGx8DC and repaired setup to 20 ps: setup at SS in func +21.1 ps and
+hold met, on global-route parasitics (estimates). Its detailed routing took an hour for its first
+pass on 14 threads, 11.6 CPU-hours against route-02's 6, so the whole routing would have needed
+about six hours and was stopped; route-03 has no routed database. The ECO's routing round
+(`make eco_route`) no longer routes the whole block: it routes the changed nets in a scratch
+block in which every other net is held as special wiring. That was tried on the kit's small
+example block only, where it routed 141 nets to 0 markers in seconds and kept the other wires,
+but the kit's KLayout deck found seven corner spacings of 18 to 20 nm between new and held
+wires. Every open item stands in signoff/pending with its figure.
 
 Known weaknesses:
 
@@ -90,11 +99,13 @@ Known weaknesses:
   setup into them over ten core periods (capture is clocked one shift period after the last shift
   edge), and checks/observe_loads.py proves on the final netlist that only scan inputs and one
   scan_out port read them.
-- Detailed routing takes 3 h 49 min on 12 threads (route-02; the ECO's routing of the whole block
-  3 h 44 min), about six CPU-hours a pass in the first four passes, against two hours asked; the
-  cause is not found (runs/route-02.rst). Since the ECO routes the whole block again, the flow
-  from synthesis through the ECO to a signoff run is about ten hours, longer than a working
-  session, so release 1.0 needs a shorter routing or an ECO that routes only its own nets.
+- Detailed routing takes 3 h 49 min on 12 threads (route-02), against two hours asked, and on the
+  machine of run route-03 its first pass alone took an hour on 14 threads. The logic between the
+  macro rows stands at 70 to 90% of its area per 10 um square (56% over the core), and the pass's
+  slow stretches hardly speed up from 7 to 14 threads, so a few workers in the crowded squares
+  set its time (runs/route-03.rst). No change has yet lowered the crowding: 5 um macro channels
+  in place of 9 stopped at detailed placement. The flow from synthesis to a signoff run is
+  therefore longer than a working session, and release 1.0 waits on it.
 - In a shift-mode session OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1, so the flow's own shift timing gives axi_clk no latency; only signoff times the AXI
   branch in shift.
@@ -109,9 +120,9 @@ The design is flat, so no flat-timing script across levels is needed.
 | `make ci` | signoff's lock, design, bench, coverage and mutants, the flow through placement, flow/check_placed.py, the project's own checks in checks/ (four-state, scan shift, counts, capture) and signoff's early run on the placed database |
 | `make bench` | signoff's lock, design and bench |
 | `make place`, `make timing`, `make ir` | the flow through placement, placed timing at SS, the IR estimate |
-| `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global route, detailed route, and fill, extraction and GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global route with the ECO's repair rounds, detailed route, and fill, extraction and GDS |
 | `make stage_timing STAGE=5_1_grt CORNER=FF` | timing of a stage's database at one corner, in a session of its own |
-| `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session; the routing round, which routes the whole block again; fill, final report and GDS. Its database is the final one |
+| `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session (the `grt` stage runs the same rounds on global-route parasitics before detailed routing); the routing round, which routes the changed nets in a scratch block with every other net held (VSDB_ECO_ROUTE_FULL=1 routes the whole block again); fill, final report and GDS. Its database is the final one |
 | `make signoff` | the flow to GDS and the ECO, the whole signoff run and every own check on the final database |
 | `signoff run signoff/vsdb.toml -D final=base` | the whole signoff run on the routed database before the ECO |
 | `make -k final-checks VSDB_FINAL=$PWD/build/flow/results/asap7/vsdb/base VSDB_FINAL_STAGE=` | the own checks on that database, without running the ECO |
