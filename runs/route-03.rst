@@ -191,8 +191,8 @@ tenth of the pass, from the progress lines:
      - 1.4
 
 The whole pass took 1 h 20 min 33 s and 9.2 CPU-hours on 7 threads, 1 h 0 min 48 s and 11.6
-CPU-hours on 14, with the same 24,458 markers. The quick tenths nearly halve with twice the
-threads; the slow ones hardly move, and one was slower on 14 threads than on 7. So the pass's wall time is set by a few workers that more threads
+CPU-hours on 14, with the same 24,458 markers. The quick tenths took 1.5 to 2 times as long on
+7 threads as on 14; the slow ones 0.8 to 1.4 times, and one was slower on 14 threads than on 7. So the pass's wall time is set by a few workers that more threads
 do not help, which fits the crowded squares above. At 14 threads this machine also spent 11.6
 CPU-hours on the pass where route-02's machine spent about 6 on 12, so part of the hour is the
 machine's. The fix is to be sought in the crowding of the middle band (the channels in front of
