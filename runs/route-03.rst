@@ -67,9 +67,10 @@ the flow's own global-route stage does. The second try, on the same database (lo
 
 - The 19 unloaded buffers are the ones eco-01 found after routing (two tree-balance delay
   buffers and 17 repair buffers whose only load was an observation tap).
-- The 12 slew misses are on the test controls' nets: the flow's own repair at global route holds
-  scan_en and test_mode at 0, so their nets carry no slew and were never repaired (route-02's
-  28 slew pins at SS were on them). The round repairs with both controls free.
+- The round found 12 slew misses with both test controls free. The flow's own repair at global
+  route holds scan_en and test_mode at 0, and with a control held at a constant its nets carry
+  no slew, so that repair never sees them; route-02's 28 slew pins after routing were nearly all
+  on those nets (the rest at scan_out[0]'s output buffer). The log does not name the 12 nets.
 - The read clocks of u_data2 and u_data3 got two BUFx12 each (a third went past 60% of the room
   before the register mean and was taken out again), which took their read addresses from -3.0
   and -3.8 to +26.7 and +26.0 ps of setup; setup repair then reached +21.1 ps at SS in func.

@@ -71,9 +71,9 @@ Release 1.0 has not been made.
 
 Run route-03 (runs/route-03.rst) moved the ECO's repair rounds ahead of detailed routing: the
 `grt` stage now runs them on the global-route database. There they removed the 19 unloaded
-buffers, repaired 12 slew misses on the test controls' nets (the flow's own repair holds
-scan_en and test_mode at 0, so their nets had never been repaired; that was the cause of
-route-02's slew misses), put two delay buffers on each of the read clocks of u_data2 and u_data3,
+buffers, repaired 12 slew misses that the flow's own repair had not seen (it holds scan_en and
+test_mode at 0, so their nets carry no slew there; route-02's slew misses after routing were
+nearly all on those nets), put two delay buffers on each of the read clocks of u_data2 and u_data3,
 gave u_data5's read gate ICGx8DC and repaired setup to 20 ps: setup at SS in func +21.1 ps and
 hold met, on global-route parasitics (estimates). Its detailed routing took an hour for its first
 pass on 14 threads, 11.6 CPU-hours against route-02's 6, so the whole routing would have needed
