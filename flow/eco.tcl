@@ -163,9 +163,10 @@ if {$corner eq "SS"} {
 repair_timing -hold -hold_margin $::env(VSDB_ECO_HOLD_MARGIN) -verbose
 set_dont_use $hold_cells
 
-# The SS round also recovers the few setup misses left by the routed parasitics. Buffer removal
-# is off, so that no hold buffer is taken out again. The routing round routes the whole block
-# again, which moves the slack of every net a little, so setup is repaired to a margin.
+# The SS round also recovers the few setup misses left by the parasitics it reads. Buffer removal
+# is off, so that no hold buffer is taken out again. Setup is repaired to a margin: after global
+# route, detailed routing still moves the slack of every net (route-02 lost about 37 ps on the
+# read addresses of the line macros); after routing, the routing round moves the changed nets.
 if {$corner eq "SS"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -setup_margin $::env(VSDB_ECO_SETUP_MARGIN) -skip_buffer_removal \

@@ -38,7 +38,9 @@ VSDB_CTS_IN := $(VSDB_STAMPS)/place $(VSDB_ROOT)/flow/config.mk $(VSDB_ROOT)/flo
   $(addprefix $(VSDB_ROOT)/flow/, cts_pre.tcl cts_post.tcl cts_balance.tcl cts_report.tcl observe.tcl)
 VSDB_GRT_IN := $(VSDB_STAMPS)/cts $(VSDB_ROOT)/flow/config_cts.mk $(VSDB_ROOT)/flow/config_route.mk $(addprefix $(VSDB_ROOT)/flow/, \
   grt_pre.tcl grt_post.tcl cts_report.tcl observe.tcl eco.tcl eco_clock.tcl) $(VSDB_ROOT)/constraints/func.sdc
-VSDB_ROUTE_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk
+VSDB_ROUTE_A_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk \
+  $(addprefix $(VSDB_ROOT)/flow/, config_drt.mk drt_pre.tcl drt_post.tcl upper_grid.tcl)
+VSDB_ROUTE_IN := $(VSDB_STAMPS)/route_a $(addprefix $(VSDB_ROOT)/flow/, route_resume.tcl upper_grid.tcl)
 VSDB_FINISH_IN := $(VSDB_STAMPS)/route $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/final_pre.tcl
 VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/eco_clock.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
   $(VSDB_ROOT)/constraints/func.sdc
@@ -56,7 +58,7 @@ define vsdb_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco_repair eco_route eco ir check_placed timing stage_timing
+.PHONY: synth floorplan place cts grt route_a route finish eco_repair eco_route eco ir check_placed timing stage_timing
 
 synth:
 	$(call vsdb_stage,synth,$(VSDB_SYNTH_IN),$(VSDB_RESULTS)/1_synth.odb, \
@@ -91,9 +93,28 @@ grt: cts
 	  $(VSDB_GRT_ECO_RUN) VSDB_CORNER=SS VSDB_ECO_IN=$(VSDB_RESULTS)/5_1_grt_ff.odb \
 	    VSDB_ECO_OUT=$(VSDB_RESULTS)/5_1_grt.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl)
 
-route: grt
+# Detailed routing is two stages, so that it can stop between them. route_a runs the flow's router
+# for its first VSDB_ROUTE_A_PASSES + 1 passes, which route every net; route takes the wires off the
+# nets that its markers name, routes them again and repairs the markers left, in a session of its
+# own (flow/route_resume.tcl), and fills. Both take the grid above M7 off while they route and put it
+# back after (flow/upper_grid.tcl).
+include $(VSDB_ROOT)/flow/config_drt.mk
+route_a: grt
+	$(call vsdb_stage,route_a,$(VSDB_ROUTE_A_IN),$(VSDB_RESULTS)/5_2_route_a.odb, \
+	  $(VSDB_ORFS) NUM_CORES=$(VSDB_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(VSDB_ROUTE_A_PASSES) \
+	    PRE_DETAIL_ROUTE_TCL=$(VSDB_ROOT)/flow/drt_pre.tcl POST_DETAIL_ROUTE_TCL=$(VSDB_ROOT)/flow/drt_post.tcl \
+	    do-5_2_route && \
+	  cp $(VSDB_RESULTS)/5_2_route.odb $(VSDB_RESULTS)/5_2_route_a.odb && \
+	  cp $(VSDB_REPORTS)/5_route_drc.rpt $(VSDB_REPORTS)/5_route_a_drc.rpt)
+
+route: route_a
 	$(call vsdb_stage,route,$(VSDB_ROUTE_IN),$(VSDB_RESULTS)/5_route.odb, \
-	  $(VSDB_ORFS) NUM_CORES=$(VSDB_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  cd $(VSDB_ROOT) && VSDB_RESUME_IN=$(VSDB_RESULTS)/5_2_route_a.odb \
+	    VSDB_RESUME_DRC=$(VSDB_REPORTS)/5_route_a_drc.rpt VSDB_RESUME_OUT=$(VSDB_RESULTS)/5_2_route.odb \
+	    VSDB_RESUME_REPORT=$(VSDB_REPORTS)/5_route_drc.rpt \
+	    openroad -no_init -threads $(VSDB_ROUTE_CORES) -log $(VSDB_WORK)/logs/asap7/vsdb/base/5_2_route_resume.log \
+	      -exit flow/route_resume.tcl && \
+	  $(VSDB_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # fill, final report (netlist, DEF, SPEF) and GDS
 finish: route

@@ -21,7 +21,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.612 -pitch 1.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 1.0
-add_pdn_connect -grid core -layers {M1 M2}
+# One V1 cut every 0.54 um joins the M1 and M2 rails; a row's cells draw well under a microampere
+# per um of rail, so the M1 between cuts adds no drop worth the name. A full array (one cut every
+# 36 nm, 1.65 million cuts) made up most of the fixed shapes that the detailed router loads into
+# each of its workers, for no gain in drop (runs/route-04.rst).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 

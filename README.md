@@ -120,7 +120,7 @@ The design is flat, so no flat-timing script across levels is needed.
 | `make ci` | signoff's lock, design, bench, coverage and mutants, the flow through placement, flow/check_placed.py, the project's own checks in checks/ (four-state, scan shift, counts, capture) and signoff's early run on the placed database |
 | `make bench` | signoff's lock, design and bench |
 | `make place`, `make timing`, `make ir` | the flow through placement, placed timing at SS, the IR estimate |
-| `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global route with the ECO's repair rounds, detailed route, and fill, extraction and GDS |
+| `make cts`, `make grt`, `make route_a`, `make route`, `make finish` | the clock tree, global route with the ECO's repair rounds, detailed routing in two stages (the router's first two passes, then the nets that their markers name, routed again in a session of its own, and fill), and the final report, extraction and GDS |
 | `make stage_timing STAGE=5_1_grt CORNER=FF` | timing of a stage's database at one corner, in a session of its own |
 | `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session (the `grt` stage runs the same rounds on global-route parasitics before detailed routing); the routing round, which routes the changed nets in a scratch block with every other net held (VSDB_ECO_ROUTE_FULL=1 routes the whole block again); fill, final report and GDS. Its database is the final one |
 | `make signoff` | the flow to GDS and the ECO, the whole signoff run and every own check on the final database |
