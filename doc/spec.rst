@@ -1104,8 +1104,12 @@ M9     vertical    0.48 um   1.04 um   straps, block supply pins and bump source
 
 The vias from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um and those
 from M8 to M9 0.114 um, because the default via arrays above M6 break the kit's
-cut spacing. Every cell, including the repair and port buffers added during
-placement, is connected to VDD and VSS after detailed placement.
+cut spacing. The M1 and M2 rails are joined by one V1 cut every 0.54 um: a full
+array (a cut every 36 nm) made up most of the fixed shapes the detailed router
+loads into each worker, and a rail carries well under a microampere per um.
+Every cell, including the repair and port buffers added during placement, is
+connected to VDD and VSS after detailed placement. The grid above M7 is taken
+off for detailed routing and put back unchanged after it (run route-04 in runs/).
 
 The grid is sized from signoff's ir analysis of the first routed block (run
 route-01 in runs/), in which about 80% of the drop was taken in the spread

@@ -175,6 +175,17 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - as route-02, then 19 unloaded buffers removed, 18 slew buffers, 4 clock delay buffers, 1 gate to ICGx8DC
 
+   * - route-04
+     - RTL of e614b5c, flow of commit 2e434ae (grid above M7 off while routing, one rail via every 0.54 um, routing in two stages)
+     - global route and the ECO rounds as route-03; the router's first two passes (route_a, 2 h 4 min on 14 threads, 3,512 markers); the repair of the marker nets (route) was still running when the session ended
+     - +21.1 func at SS after the rounds (global-route parasitics, estimate)
+     - 0 after the rounds (estimate)
+     - +9.3 at FF, +25.5 at SS (estimate)
+     - 0
+     - 3,512 router markers after two passes
+     - 20,296
+     - as route-03
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -190,3 +201,4 @@ Records:
 - ``route-02.rst``: the closure run, from synthesis of the new RTL to the routed database, its signoff run and the ECO's trials
 - ``eco-01.rst``: the ECO of route-02: macro clock skew, setup margin, why the routing round routes the whole block, and the fill step that failed after it
 - ``route-03.rst``: the ECO's rounds moved before detailed routing, the ECO's routing of its own nets in a scratch block, and why detailed routing is slow
+- ``route-04.rst``: where the router's time goes (worker set-up against routing, per 10 um square), the grid above M7 off while routing, sparse rail vias, and routing in two stages

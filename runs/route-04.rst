@@ -10,9 +10,11 @@ typical-only SRAM views and are estimates.
 Trials on route-03's global-route database
 ==========================================
 
-Each trial ran one pass of the router (``-droute_end_iter 1``, stopped once the first pass ended)
-on route-03's 5_1_grt.odb or on a copy with a class of supply shapes taken off, on 7 threads, as
-flow variants of their own. Two trials ran side by side at a time, so only trials that ran
+Each trial ran the router (ORFS ``do-5_2_route`` with ``-droute_end_iter 1``) on route-03's
+5_1_grt.odb or on a copy with a class of supply shapes taken off, on 7 threads, as a flow variant
+of its own, and was stopped during or after its first pass; trial7 is route-03's thread trial.
+flow/strip_grid.tcl made the copies (``STRIP=stacks``, ``v1`` and ``upper v1``; 44,644, 1,813
+and 61,000 shapes taken off). Two trials ran side by side at a time, so only trials that ran
 together are compared by time. The router's progress lines give the time at each tenth; its four
 batches of workers end at 30%, 60%, 80% and 100%.
 
@@ -63,10 +65,12 @@ first 430 workers of each:
 - sx: set-up 0.50 h, routing 0.45 h.
 
 So most of a worker's time went into setting it up, not into routing, and the set-up time fell
-by 42% with the supply shapes above M7 and the V1 arrays gone. The router loads every shape of
-the grid inside a worker's box into its checker, and the V1 arrays (one cut every 36 nm along
-every rail) and the V7 and V8 arrays made up about 2.8 of the 4.5 million shapes in its region
-query. The via stacks from M2 to M5 (stack1) cost no time but cause about a sixth of the first
+by 42% with the supply shapes above M7 and the V1 arrays gone. The router's region query, which
+a worker draws its fixed shapes from, held 4.86 million shapes on route-03's database, and 2.85
+million of them were these: the V1 cuts along the rails (one every 36 nm, 1.65 million) and the
+cuts, straps and arrays above M7 (1.21 million); on sx it held 1.98 million. That the set-up
+time follows the number of fixed shapes in a worker's box is a reading of these two runs, not a
+measurement inside the router. The via stacks from M2 to M5 (stack1) cost no time but cause about a sixth of the first
 batch's markers; they carry the current from the straps to the rails and stay.
 
 Worker time per 10 um square, sx, its first three batches (957 workers), north row first, west at
@@ -117,3 +121,40 @@ Changes
   marker nets are unrouted. Tried on the kit's gcd: 63 markers after its first pass, 90 after
   the incremental step, 0 after one marker-driven step; the checker (``drt::check_drc``) then read
   4 markers on the written database, against 5 on the stock flow's own routed gcd.
+
+The run
+=======
+
+The flow of commit 2e434ae on the RTL of commit e614b5c, in the build folder of route-03: the
+changed grid rebuilt the floorplan, and every stage from there ran again on 8 threads (floorplan
+to the ECO's rounds at global route, 19:25 to 20:16). Placement, the clock tree and global route
+gave route-03's figures again (the grid's V1 cuts lie below the placer and the global router):
+the same repair table at global route, and after the ECO's rounds::
+
+    eco SS: 59 nets to route
+    max wns 21.1 tns 0.0 failing 0
+    min wns 25.5 tns 0.0 failing 0
+
+route_a, the router's first two passes on 14 threads with nothing else running but an
+``.ci/run`` check at the lowest priority (``nice -n 19``) for its first 45 minutes, against
+route-03's first pass on the same database and thread count::
+
+    route-04  pin access   cpu time = 00:45:11, elapsed time = 00:04:58
+    route-03  pin access   cpu time = 00:56:40, elapsed time = 00:06:03
+    route-04  pass 0       [INFO DRT-0199]   Number of violations = 24401.
+                           cpu time = 08:22:42, elapsed time = 00:44:29, peak = 18379.50 (MB)
+    route-03  pass 0       [INFO DRT-0199]   Number of violations = 24458.
+                           cpu time = 11:38:03, elapsed time = 01:00:48, peak = 27021.32 (MB)
+    route-04  pass 1       [INFO DRT-0199]   Number of violations = 3512.
+                           cpu time = 13:37:26, elapsed time = 01:12:55, peak = 21819.94 (MB)
+    route-04  route_a      Elapsed time: 2:03:49
+
+Minutes from the start of pass 0 at each tenth, route-04 against route-03::
+
+    route-04  0.9  2.2  3.7  5.6 12.0 14.5 19.8 26.0 29.7 44.4
+    route-03  1.2  2.8  5.3  7.6 15.8 19.0 25.5 36.7 43.0 60.7
+
+The first pass took 27% less time and 28% less CPU time for the same markers, and a third less
+memory. The second pass took 73 minutes (route-02, on its machine: 54 minutes from 23,993 to
+3,286 markers). Its 3,512 markers were mostly M2 end-of-line keep-out (732) and M2 and M3
+rechecks and spacing (427, 308 and 275).

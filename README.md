@@ -22,9 +22,10 @@ Run route-02 is the flow of commit ec9e2ff on the RTL of commit e614b5c, routed 
 figures below come from `signoff run signoff/vsdb.toml -D final=base --record` on its routed
 database before the hold ECO (runs/route-02.rst), since the ECO (run eco-01, flow of commit
 3eb2e30) left no final database, and from the own checks on the same database, unless another
-run is named. The ECO's own figures, estimates before its routing, are in runs/eco-01.rst; run
-route-03 (flow of commit e38440d, runs/route-03.rst) stopped in detailed routing, so its
-global-route estimates stand there and not here.
+run is named. The ECO's own figures, estimates before its routing, are in runs/eco-01.rst; runs
+route-03 (flow of commit e38440d, runs/route-03.rst) and route-04 (flow of commit 2e434ae,
+runs/route-04.rst) stopped in detailed routing, so their global-route estimates stand there and
+not here.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -82,7 +83,18 @@ about six hours and was stopped; route-03 has no routed database. The ECO's rout
 block in which every other net is held as special wiring. That was tried on the kit's small
 example block only, where it routed 141 nets to 0 markers in seconds and kept the other wires,
 but the kit's KLayout deck found seven corner spacings of 18 to 20 nm between new and held
-wires. Every open item stands in signoff/pending with its figure.
+wires.
+
+Run route-04 (runs/route-04.rst) looked for where the router's time goes. With a time stamp on
+each line of its log at `-verbose 2`, most of each worker's time went into setting the worker up
+rather than routing, much of it into the grid's shapes: the M8 and M9 straps with their V7 and V8
+cuts, and a V1 cut every 36 nm along every rail. The routing stage now takes the grid above M7
+off while it routes and puts the same shapes back after, and the rails have one V1 cut every
+0.54 um. The first pass then took 44 min 29 s on 14 threads against route-03's 1 h 0 min 48 s,
+for the same markers. Routing is now two stages, so that a session can stop between them:
+`route_a`, the router's first two passes (2 h 4 min, 3,512 markers), and `route`, which routes
+the nets that those markers name again in the router's single-step mode and repairs the rest.
+The second stage was still running when the session ended, so route-04 has no routed database either. Every open item stands in signoff/pending with its figure.
 
 Known weaknesses:
 
@@ -99,13 +111,15 @@ Known weaknesses:
   setup into them over ten core periods (capture is clocked one shift period after the last shift
   edge), and checks/observe_loads.py proves on the final netlist that only scan inputs and one
   scan_out port read them.
-- Detailed routing takes 3 h 49 min on 12 threads (route-02), against two hours asked, and on the
-  machine of run route-03 its first pass alone took an hour on 14 threads. The logic between the
-  macro rows stands at 70 to 90% of its area per 10 um square (56% over the core), and the pass's
-  slow stretches hardly speed up from 7 to 14 threads, so a few workers in the crowded squares
-  set its time (runs/route-03.rst). No change has yet lowered the crowding: 5 um macro channels
-  in place of 9 stopped at detailed placement. The flow from synthesis to a signoff run is
-  therefore longer than a working session, and release 1.0 waits on it.
+- Detailed routing takes longer than the two hours asked: 3 h 49 min on 12 threads for route-02,
+  and on the machine of runs route-03 and route-04 two hours for the router's first two passes
+  alone (route-04, 14 threads), after the grid above M7 was taken off while routing. The
+  slowest workers, 5 to 5.5 minutes each against a median of about 7 s, lie in the east half of
+  the middle band, where the drain's per-entry clock gates stand together with the roots of
+  their gated clocks' trees (44 gates and 37 BUFx12 in 8 x 8 um); the band is 70 to 90% full per
+  10 um square (runs/route-03.rst, runs/route-04.rst). The flow from synthesis to a signoff run is
+  therefore longer than a working session; routing is split into two stages so that it can stop
+  between them, and release 1.0 waits on it.
 - In a shift-mode session OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1, so the flow's own shift timing gives axi_clk no latency; only signoff times the AXI
   branch in shift.
