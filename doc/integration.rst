@@ -555,8 +555,8 @@ Known weaknesses
   database was lost to a fill step that has since been fixed. Run route-03
   makes the same repairs on the global-route database, before detailed
   routing, but its detailed routing was stopped after the first pass for
-  time, and run route-04, with faster routing, had not finished routing when
-  its session ended, so no routed database has them yet.
+  time, and run route-04, with faster routing, was stopped in its second routing
+  stage, so no routed database has them yet.
 * The capture observation flops load in bist as well, where nothing reads
   them, so bist.sdc times setup into them over ten core periods; a chip that
   applies capture at the functional period must time those paths itself.

@@ -42,6 +42,16 @@ foreach name [dict keys $nets] {
 }
 puts "route resume: $markers markers in the first part's report, [dict size $nets] nets named, $special of them special, wires of $destroyed nets taken off"
 
+# With no marker left by the first part there is nothing to route: the incremental step would
+# still visit every worker (about as long as a pass of the router, runs/route-04.rst).
+if {$markers == 0} {
+  vsdb_upper_grid_put_back
+  write_db $::env(VSDB_RESUME_OUT)
+  set fh [open $::env(VSDB_RESUME_REPORT) w]; close $fh
+  puts "route resume: the first part left no marker, nothing to route"
+  exit
+}
+
 detailed_route -single_step_dr -output_drc $::env(VSDB_RESUME_REPORT) -verbose 1
 # size offset mazeEndIter workerDRCCost workerMarkerCost workerFixedShapeCost workerMarkerDecay
 # ripupMode (0 markers, 3 incremental) followGuide

@@ -177,7 +177,7 @@ core area. Runs that decided something have a record beside this file.
 
    * - route-04
      - RTL of e614b5c, flow of commit 2e434ae (grid above M7 off while routing, one rail via every 0.54 um, routing in two stages)
-     - global route and the ECO rounds as route-03; the router's first two passes (route_a, 2 h 4 min on 14 threads, 3,512 markers); the repair of the marker nets (route) was still running when the session ended
+     - global route and the ECO rounds as route-03; the router's first two passes (route_a, 2 h 4 min on 14 threads, 3,512 markers); the second stage's incremental step was stopped at 90% after 55 min, so no routed database
      - +21.1 func at SS after the rounds (global-route parasitics, estimate)
      - 0 after the rounds (estimate)
      - +9.3 at FF, +25.5 at SS (estimate)

@@ -158,3 +158,35 @@ The first pass took 27% less time and 28% less CPU time for the same markers, an
 memory. The second pass took 73 minutes (route-02, on its machine: 54 minutes from 23,993 to
 3,286 markers). Its 3,512 markers were mostly M2 end-of-line keep-out (732) and M2 and M3
 rechecks and spacing (427, 308 and 275).
+
+The second stage (``route``, flow/route_resume.tcl) then took the wires off the 1,520 nets that
+route_a's 3,512 markers name (two more were supply nets) and ran the router's incremental step
+on 14 threads::
+
+    route resume: 3512 markers in the first part's report, 1522 nets named, 2 of them special, wires of 1520 nets taken off
+    Completing 30% with 4626 violations.      elapsed time = 00:08:57
+    Completing 50% with 4626 violations.      elapsed time = 00:26:06
+    Completing 70% with 7607 violations.      elapsed time = 00:37:09
+    Completing 90% with 10469 violations.     elapsed time = 00:54:38
+
+The step visits every worker, not only those with unrouted nets, and it took longer than the
+first pass (54.6 min to 90% against 29.7), with more markers counted at each batch than the
+3,512 it started from. It had not ended when the working session ended, and the run was stopped
+there, so route-04 has no routed database; the marker-driven steps after it did not run. On the
+kit's gcd the same step had raised 63 markers to 90 and the first marker-driven step had cleared
+them, so the count after the incremental step alone does not settle whether the stage converges;
+its cost does settle that it saves no time against the router's own later passes (route-02's
+passes 2 to 8 took 2 h 22 min on its machine).
+
+Open
+====
+
+- route-04 has no routed database; its route_a database (3,512 markers) is in the build folder.
+- The second routing stage as written costs a full pass before its first marker-driven step.
+  Next: let route_a run the router's whole schedule (``VSDB_ROUTE_A_PASSES`` past the last pass),
+  which on this machine should take about two hours past route_a's, from route_a's global route.
+- The hot spot in the east half of the middle band is untouched: the drain's per-entry clock
+  gates and the roots of their trees stand together; spreading them would shorten the slowest
+  workers, which set each batch's end.
+- The grid's sparser V1 cuts have not yet been judged by signoff's ir or drc, since no routed
+  database has them.

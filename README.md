@@ -94,7 +94,10 @@ off while it routes and puts the same shapes back after, and the rails have one 
 for the same markers. Routing is now two stages, so that a session can stop between them:
 `route_a`, the router's first two passes (2 h 4 min, 3,512 markers), and `route`, which routes
 the nets that those markers name again in the router's single-step mode and repairs the rest.
-The second stage was still running when the session ended, so route-04 has no routed database either. Every open item stands in signoff/pending with its figure.
+That second stage's first (incremental) step visits every worker and took longer than a whole
+pass (54.6 min to 90% against 29.7), so it saves no time against the router's own later passes;
+it was stopped there at the end of the session, and route-04 has no routed database either.
+Every open item stands in signoff/pending with its figure.
 
 Known weaknesses:
 
