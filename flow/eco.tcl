@@ -25,13 +25,15 @@ source $platform/setRC.tcl
 set_dont_use $::env(VSDB_DONT_USE)
 source $platform/fastroute.tcl
 
-# extract_parasitics alone leaves the timer without wire parasitics: on route-01's routed block
-# it read FF hold -108.1 ps on 2,104 endpoints, and -27.3 ps once the SPEF was read back
-# (signoff: -27.6 ps). Each extraction is therefore written and read.
-define_process_corner -ext_model_index 0 X
+# Extraction runs in a session of its own, and the SPEF is read here. extract_parasitics rewrites
+# every wire of the database that it reads (on route-05's routed block net _00000_ went from 271
+# wire codes to 54), and a database written after it held 23,845 spacing markers and 14,672 V1
+# enclosure errors that the routed block had not. extract_parasitics alone also leaves the timer
+# without wire parasitics (route-01: FF hold -108.1 ps against -27.3 ps from the SPEF).
 proc read_extracted {platform file} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $file
+  set script [file join [file dirname [info script]] extract.tcl]
+  exec env VSDB_EXTRACT_IN=$::env(VSDB_ECO_IN) VSDB_EXTRACT_SPEF=$file PLATFORM_DIR=$platform \
+    openroad -no_init -exit $script >@ stdout 2>@ stderr
   read_spef $file
 }
 # Buffers and inverters whose output drives nothing are removed: the routed block of route-02 had

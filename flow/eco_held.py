@@ -6,15 +6,20 @@ net whose wires are special shapes: it routes no special net and keeps clear of 
 Done in place on the routed database, the router stops with a corrupted heap when it writes its
 result, so the round routes a scratch block read from a DEF and copies the new wires back.
 
-  eco_held.py special BLOCK.def TECH.lef OUT.def
+  eco_held.py special BLOCK.def TECH.lef OUT.def [SHAPES.txt RELEASED.txt [FORCED.txt]]
       OUT.def is BLOCK.def with every net that has wiring moved to SPECIALNETS, its wiring as
-      special rectangles and vias of the same geometry. Nets without wiring stay in NETS.
+      special rectangles and vias of the same geometry. Nets without wiring stay in NETS. With
+      SHAPES.txt (lines 'LAYER X0 Y0 X1 Y1 OWNER', OWNER a net or '-'), a net with a wire or via
+      shape that touches a shape of another owner on the same layer stays in NETS without its
+      wiring, and its name goes to RELEASED.txt, as do the nets named in FORCED.txt.
   eco_held.py wires ROUTED.def NETS.txt OUT.tcl
       OUT.tcl rebuilds the wiring of the nets named in NETS.txt (one a line) from ROUTED.def with
       odb::dbWireEncoder; it fails on a named net that has no wiring there.
 
-Either mode exits non-zero on wiring it cannot read (points after a via in one element,
-TAPERRULE, POLYGON or an unknown token), so that no net is held or rebuilt with shapes missing.
+Either mode exits non-zero on wiring it cannot read (TAPERRULE, POLYGON, a via that does not
+touch the element's current layer or an unknown token), so that no net is held or rebuilt with
+shapes missing. A via in a wiring element moves the element to the via's other metal layer, as
+the DEF writer uses it for jogs (M1 ( x y ) VIA12 ( x2 * ) VIA23 ( * y2 ) ...).
 """
 import re
 import sys
@@ -94,7 +99,6 @@ def element_items(tokens):
     items = []
     taper = False
     prev = None
-    after_via = False
     i = 1
     while i < len(tokens):
         tok = tokens[i]
@@ -106,8 +110,6 @@ def element_items(tokens):
         elif tok in ('STYLE', 'MASK'):
             i += 2
         elif tok == '(':
-            if after_via:
-                raise ValueError('points after a via')
             point, i = parse_point(tokens, i, prev)
             items.append(('p',) + point)
             prev = point
@@ -123,7 +125,6 @@ def element_items(tokens):
             if prev is None:
                 raise ValueError(f'via {tok} without a point')
             items.append(('v', tok))
-            after_via = True
             i += 1
         else:
             raise ValueError(f'token {tok}')
@@ -145,10 +146,88 @@ def lef_widths(path):
     return widths
 
 
-def special(block_def, tech_lef, out_def):
+def via_layers(tech_lef, text):
+    """the two metal layers of each via of the tech LEF and of the DEF's VIAS section"""
+    lef = open(tech_lef).read()
+    routing = set(re.findall(r'^LAYER (\S+)\s*\n\s*TYPE ROUTING ;', lef, re.M))
+    vias = {}
+    for match in re.finditer(r'^VIA (\S+).*?\n(.*?)^END \1\s*$', lef, re.M | re.S):
+        vias[match.group(1)] = [name for name in re.findall(r'^\s*LAYER (\S+) ;', match.group(2), re.M)
+                                if name in routing]
+    if re.search(r'^VIAS', text, re.M):
+        start, end = section(text, 'VIAS')
+        for name, tokens, raw in entries(text[start.end():end.start()]):
+            layers = re.search(r'\+ LAYERS (\S+) \S+ (\S+)', raw)
+            if layers:
+                vias[name] = [layers.group(1), layers.group(2)]
+            else:
+                vias[name] = sorted({m for m in re.findall(r'\+ RECT (\S+)', raw) if m in routing})
+    for name, layers in vias.items():
+        if len(layers) != 2:
+            raise SystemExit(f'eco_held: via {name} has metal layers {layers}')
+    return vias
+
+
+def via_shapes(tech_lef, text, units):
+    """rectangles of each via by layer, relative to its origin, in DEF units"""
+    shapes = {}
+    lef = open(tech_lef).read()
+    for match in re.finditer(r'^VIA (\S+).*?\n(.*?)^END \1\s*$', lef, re.M | re.S):
+        rects = []
+        layer = None
+        for line in match.group(2).splitlines():
+            words = line.replace(';', ' ').split()
+            if words[:1] == ['LAYER']:
+                layer = words[1]
+            elif words[:1] == ['RECT']:
+                rects.append((layer,) + tuple(round(float(v) * units) for v in words[1:5]))
+        shapes[match.group(1)] = rects
+    if re.search(r'^VIAS', text, re.M):
+        start, end = section(text, 'VIAS')
+        for name, tokens, raw in entries(text[start.end():end.start()]):
+            shapes[name] = [(m.group(1),) + tuple(int(v) for v in m.group(2, 3, 4, 5)) for m in
+                            re.finditer(r'\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', raw)]
+    return shapes
+
+
+class Shapes:
+    """the placed cells' shapes of SHAPES.txt, in bins of one micron"""
+
+    def __init__(self, path, units):
+        self.bin = units
+        self.bins = {}
+        for line in open(path):
+            words = line.split()
+            if len(words) != 6:
+                raise SystemExit(f'eco_held: unparsed shape line {line.strip()}')
+            layer, owner = words[0], words[5]
+            box = tuple(int(v) for v in words[1:5])
+            for key in self.keys(layer, box):
+                self.bins.setdefault(key, []).append((box, owner))
+
+    def keys(self, layer, box):
+        for bx in range(box[0] // self.bin, box[2] // self.bin + 1):
+            for by in range(box[1] // self.bin, box[3] // self.bin + 1):
+                yield layer, bx, by
+
+    def touches(self, layer, box, net):
+        for key in self.keys(layer, box):
+            for other, owner in self.bins.get(key, ()):
+                if owner != net and box[0] <= other[2] and other[0] <= box[2] and \
+                        box[1] <= other[3] and other[1] <= box[3]:
+                    return True
+        return False
+
+
+def special(block_def, tech_lef, out_def, shapes_file=None, released_file=None, forced_file=None):
     text = open(block_def).read()
+    vias = via_layers(tech_lef, text)
     units = int(re.search(r'^UNITS DISTANCE MICRONS (\d+) ;', text, re.M).group(1))
     widths = {name: round(w * units) for name, w in lef_widths(tech_lef).items()}
+    cells = Shapes(shapes_file, units) if shapes_file else None
+    via_rects = via_shapes(tech_lef, text, units) if shapes_file else {}
+    released = []
+    forced = set(line.strip() for line in open(forced_file) if line.strip()) if forced_file else set()
     rules = {}
     if re.search(r'^NONDEFAULTRULES', text, re.M):
         start, end = section(text, 'NONDEFAULTRULES')
@@ -178,10 +257,10 @@ def special(block_def, tech_lef, out_def):
                 layer, taper, items = element_items(element)
             except ValueError as error:
                 raise SystemExit(f'eco_held: net {name}: {error} in {" ".join(element)}')
-            width = widths[layer] if taper or layer not in rule else rule[layer]
-            half = width // 2
             prev = None
             for item in items:
+                width = widths[layer] if taper or layer not in rule else rule[layer]
+                half = width // 2
                 if item[0] == 'p':
                     x, y, ext = item[1:]
                     if prev is not None:
@@ -195,7 +274,6 @@ def special(block_def, tech_lef, out_def):
                         else:
                             raise SystemExit(f'eco_held: net {name}: diagonal wire')
                         lines.append(f'      + RECT {layer} ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )')
-                        shapes += 1
                     prev = (x, y, ext)
                 elif item[0] == 'virtual':
                     prev = (item[1], item[2], None)
@@ -203,10 +281,16 @@ def special(block_def, tech_lef, out_def):
                     dx0, dy0, dx1, dy1 = item[1:]
                     lines.append(f'      + RECT {layer} ( {prev[0] + dx0} {prev[1] + dy0} ) '
                                  f'( {prev[0] + dx1} {prev[1] + dy1} )')
-                    shapes += 1
                 elif item[0] == 'v':
                     lines.append(f'      + ROUTED {layer} 0 ( {prev[0]} {prev[1]} ) {item[1]}')
-                    shapes += 1
+                    if item[1] not in vias or layer not in vias[item[1]]:
+                        raise SystemExit(f'eco_held: net {name}: via {item[1]} off layer {layer}')
+                    layer = [other for other in vias[item[1]] if other != layer][0]
+        if name.replace('\\', '') in forced or name in forced or (cells and touching(cells, name, lines, via_rects)):
+            released.append(name.replace('\\', ''))
+            keep.append(re.sub(r'\+ (ROUTED|FIXED|COVER|NOSHIELD) .*?(?=\+ [A-Z]|;\s*$)', '', raw, flags=re.S))
+            continue
+        shapes += sum(1 for line in lines if line.lstrip().startswith('+ RECT') or line.lstrip().startswith('+ ROUTED'))
         held.append('\n'.join(lines) + ' ;\n')
     sstart, send = section(text, 'SPECIALNETS')
     count = int(sstart.group(1))
@@ -214,8 +298,29 @@ def special(block_def, tech_lef, out_def):
            text[sstart.end():send.start()] + ''.join(held) + text[send.start():start.start()] +
            f'NETS {len(keep)} ;\n' + ''.join(r.lstrip('\n') + '\n' for r in keep) + text[end.start():])
     open(out_def, 'w').write(out)
+    if released_file:
+        open(released_file, 'w').write(''.join(f'{name}\n' for name in released))
     print(f'eco_held: {len(held)} nets held as special nets with {shapes} shapes, '
-          f'{len(keep)} nets left to route')
+          f'{len(keep)} nets left to route, {len(released)} of them for touching a changed cell')
+
+
+def touching(cells, name, lines, via_rects):
+    """whether a held net's shapes, as written in its SPECIALNETS lines, touch a cell shape"""
+    for line in lines:
+        words = line.split()
+        if words[:2] == ['+', 'RECT']:
+            layer = words[2]
+            box = (int(words[4]), int(words[5]), int(words[8]), int(words[9]))
+            if cells.touches(layer, box, name):
+                return True
+        elif words[:2] == ['+', 'ROUTED']:
+            x, y, via = int(words[5]), int(words[6]), words[8]
+            if via not in via_rects:
+                raise SystemExit(f'eco_held: net {name}: no geometry for via {via}')
+            for layer, x0, y0, x1, y1 in via_rects[via]:
+                if cells.touches(layer, (x + x0, y + y0, x + x1, y + y1), name):
+                    return True
+    return False
 
 
 def wires(routed_def, names_file, out_tcl):
@@ -254,7 +359,7 @@ def wires(routed_def, names_file, out_tcl):
 
 
 def main():
-    if len(sys.argv) == 5 and sys.argv[1] == 'special':
+    if len(sys.argv) in (5, 7, 8) and sys.argv[1] == 'special':
         special(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == 'wires':
         wires(*sys.argv[2:])

@@ -62,18 +62,19 @@ proc unguided_nets {block} {
 # wider on each side, on every layer from M1 to M5, which the router reads as one connected guide.
 # A net whose pins lie more than 20 um apart is left to fail below.
 set tech [[ord::get_db] getTech]
-set margin 1140
-set limit [expr {20 * [$block getDbUnitsPerMicron]}]
-foreach net [unguided_nets $block] {
+proc eco_hand_guides {block tech net limit} {
+  set margin 1140
   set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
     set x0 [expr {min($x0, [$box xMin])}]
     set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
   }
-  if {[llength [$net getBTerms]] || $x1 - $x0 > $limit || $y1 - $y0 > $limit} continue
+  if {$x1 - $x0 > $limit || $y1 - $y0 > $limit} {
+    return 0
+  }
   set die [$block getDieArea]
   set box [odb::new_Rect [expr {max([$die xMin], int($x0) - $margin)}] [expr {max([$die yMin], int($y0) - $margin)}] \
     [expr {min([$die xMax], int($x1) + $margin)}] [expr {min([$die yMax], int($y1) + $margin)}]]
@@ -82,10 +83,51 @@ foreach net [unguided_nets $block] {
     odb::dbGuide_create $net $layer $layer $box 0
   }
   puts "eco route: guides by hand for [$net getName], [expr {($x1 - $x0) / 1000.0}] x [expr {($y1 - $y0) / 1000.0}] um"
+  return 1
+}
+foreach net [unguided_nets $block] {
+  if {[llength [$net getBTerms]]} continue
+  eco_hand_guides $block $tech $net [expr {20 * [$block getDbUnitsPerMicron]}]
 }
 set unguided [unguided_nets $block]
 if {[llength $unguided]} {
   error "eco: [llength $unguided] nets without guides, [lmap net [lrange $unguided 0 4] {$net getName}]"
+}
+
+# shapes on M1, V1 and M2 of a placed cell, in block coordinates
+proc eco_place_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+    MX { return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+    MY { return [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+    R180 { return [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+    default { error "eco route: [$inst getName] has orientation [$inst getOrient]" }
+  }
+}
+proc eco_write_shapes {file inst} {
+  foreach box [[$inst getMaster] getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer in {M1 V1 M2}} {
+      puts $file "$layer [eco_place_box $inst $box] -"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set owner [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M1 V1 M2}} {
+          puts $file "$layer [eco_place_box $inst $box] $owner"
+        }
+      }
+    }
+  }
 }
 
 # The changed nets are routed in a scratch block in which every other net is held as a special
@@ -149,27 +191,95 @@ if {!$full} {
   set scratch $out/held
   file mkdir $scratch
   set to_route [unrouted_nets $block]
-  set guides [open $scratch/guides.tcl w]
-  set names [open $scratch/nets.txt w]
+
+  # A cell that the repair rounds resized or moved can come to lie under another net's wire
+  # (route-05: two shorts with the macro clock gates sized to ICGx8DC), and the scratch router
+  # takes held wires as fixed. So the cells on the changed nets write their M1, V1 and M2 shapes,
+  # and a net whose wires touch one of them is not held but routed again too.
+  set shapes [open $scratch/shapes.txt w]
+  set seen {}
   foreach net $to_route {
-    puts $names [$net getName]
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      puts $guides [list eco_guide [$net getName] [[$guide getLayer] getName] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      eco_write_shapes $shapes $inst
     }
   }
-  close $guides
-  close $names
-  puts "eco route: [llength $to_route] nets to route in a scratch block, every other net held"
+  close $shapes
   write_def $scratch/block.def
   set here [file dirname [info script]]
-  puts [exec python3 $here/eco_held.py special $scratch/block.def \
-    $platform/lef/asap7_tech_1x_201209.lef $scratch/held.def]
   set lefs [list $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeregfile_32x46.lef]
-  exec env VSDB_HELD_DIR=$scratch VSDB_HELD_LEFS=$lefs openroad -no_init -threads $::env(VSDB_ROUTE_CORES) -exit \
-    $here/eco_route_held.tcl > $scratch/route.log 2>@1
-  puts [exec grep {eco route:\|DRT-0199\|DRT-0267} $scratch/route.log]
+
+  # A held wire can also stand too close to a changed cell's pin access, where the router cannot
+  # clear the marker (route-05: 13 markers left after twelve passes, each between a held net and a
+  # changed net). The held nets that such markers name are routed again too, in a new scratch
+  # block, up to three times.
+  set forced {}
+  set released {}
+  for {set round 1} {1} {incr round} {
+    file delete -force $scratch/route_drc.rpt
+    set fh [open $scratch/forced.txt w]
+    puts -nonewline $fh [join [concat $forced $released] "\n"]
+    close $fh
+    puts [exec python3 $here/eco_held.py special $scratch/block.def \
+      $platform/lef/asap7_tech_1x_201209.lef $scratch/held.def $scratch/shapes.txt $scratch/released.txt \
+      $scratch/forced.txt]
+    set fh [open $scratch/released.txt]
+    foreach name [split [string trim [read $fh]] "\n"] {
+      if {$name eq "" || $name in $released} continue
+      lappend released $name
+      set net [$block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      if {![eco_hand_guides $block $tech $net [expr {1000 * [$block getDbUnitsPerMicron]}]]} {
+        error "eco route: no guides for $name"
+      }
+      lappend to_route $net
+    }
+    close $fh
+
+    set guides [open $scratch/guides.tcl w]
+    set names [open $scratch/nets.txt w]
+    foreach net $to_route {
+      puts $names [$net getName]
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        puts $guides [list eco_guide [$net getName] [[$guide getLayer] getName] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax]]
+      }
+    }
+    close $guides
+    close $names
+    puts "eco route: round $round, [llength $to_route] nets to route in a scratch block, every other net held"
+    set failed [catch {exec env VSDB_HELD_DIR=$scratch VSDB_HELD_LEFS=$lefs \
+      openroad -no_init -threads $::env(VSDB_ROUTE_CORES) -exit $here/eco_route_held.tcl > $scratch/route.log 2>@1}]
+    puts [exec grep {eco route:\|DRT-0199\|DRT-0267} $scratch/route.log]
+    if {!$failed} break
+    if {![file exists $scratch/route_drc.rpt]} {
+      error "eco route: the scratch block's routing failed ($scratch/route.log)"
+    }
+
+    set routed [lmap net $to_route {$net getName}]
+    set more {}
+    set fh [open $scratch/route_drc.rpt]
+    foreach line [split [read $fh] "\n"] {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        set name [string map {\\ {}} $name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || $name in $routed || $name in $forced || $name in $more} continue
+        lappend more $name
+      }
+    }
+    close $fh
+    if {$round == 3 || [llength $more] == 0} {
+      error "eco route: markers left in the scratch block after round $round ($scratch/route_drc.rpt)"
+    }
+    puts "eco route: held nets named by markers, routed again: $more"
+    set forced [concat $forced $more]
+  }
   puts [exec python3 $here/eco_held.py wires $scratch/routed.def $scratch/nets.txt $scratch/wires.tcl]
   source $scratch/wires.tcl
 } else {

@@ -28,7 +28,9 @@ source $dir/guides.tcl
 
 set_thread_count $::env(VSDB_ROUTE_CORES)
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $dir/route_drc.rpt -verbose 1
+# A marker that outlives twelve passes lies against a held wire, which flow/eco_route.tcl then
+# takes up in a new scratch block.
+detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter 12 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 puts "eco route: $markers router markers in the scratch block"
 if {$markers} {

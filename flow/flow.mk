@@ -42,7 +42,7 @@ VSDB_ROUTE_A_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk \
   $(addprefix $(VSDB_ROOT)/flow/, config_drt.mk drt_pre.tcl drt_post.tcl upper_grid.tcl)
 VSDB_ROUTE_IN := $(VSDB_STAMPS)/route_a $(addprefix $(VSDB_ROOT)/flow/, route_resume.tcl upper_grid.tcl)
 VSDB_FINISH_IN := $(VSDB_STAMPS)/route $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/final_pre.tcl
-VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/eco_clock.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
+VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/extract.tcl $(VSDB_ROOT)/flow/eco_clock.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
   $(VSDB_ROOT)/constraints/func.sdc
 VSDB_IR_IN := $(VSDB_STAMPS)/place $(addprefix $(VSDB_ROOT)/flow/, ir_estimate.tcl bumps.tcl)
 
@@ -93,11 +93,11 @@ grt: cts
 	  $(VSDB_GRT_ECO_RUN) VSDB_CORNER=SS VSDB_ECO_IN=$(VSDB_RESULTS)/5_1_grt_ff.odb \
 	    VSDB_ECO_OUT=$(VSDB_RESULTS)/5_1_grt.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl)
 
-# Detailed routing is two stages, so that it can stop between them. route_a runs the flow's router
-# for its first VSDB_ROUTE_A_PASSES + 1 passes, which route every net; route takes the wires off the
-# nets that its markers name, routes them again and repairs the markers left, in a session of its
-# own (flow/route_resume.tcl), and fills. Both take the grid above M7 off while they route and put it
-# back after (flow/upper_grid.tcl).
+# Detailed routing is two stages. route_a runs the flow's router for up to VSDB_ROUTE_A_PASSES + 1
+# passes, by default its whole schedule. When route_a ends with markers, route takes the wires off
+# the nets that they name, routes them again and repairs the markers left, in a session of its own
+# (flow/route_resume.tcl); route then fills. Both take the grid above M7 off while they route and
+# put it back after (flow/upper_grid.tcl).
 include $(VSDB_ROOT)/flow/config_drt.mk
 route_a: grt
 	$(call vsdb_stage,route_a,$(VSDB_ROUTE_A_IN),$(VSDB_RESULTS)/5_2_route_a.odb, \
