@@ -186,6 +186,19 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - as route-03
 
+   * - route-05
+     - RTL of e614b5c, flow of commit 20bc1e9 (route_a runs the router's whole schedule), ECO of
+       commit 2d58d29
+     - detailed route (0 markers after 8 passes, 2 h 14 min on 14 threads), the ECO, GDS, a whole
+       signoff run and the own checks on the final database
+     - +12.4 func and bist at SS after the ECO (signoff); -7.8 before it
+     - 0 after the ECO
+     - +4.4 at FF after the ECO, met in every mode and corner; -1.1 at FF before it
+     - 0
+     - 0 router markers before the ECO; 43 corner spacings after it (routing), 22 in the kit's deck
+     - 20,296
+     - 61,080 standard cells after the ECO
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -196,6 +209,8 @@ Records:
 - ``cts-03.rst``: the clock tree and global route after the RTL changes of cts-02 (runs cts-03a to c and grt-01)
 - ``route-01.rst``: detailed routing, GDS and the first whole signoff run
 - ``bench-01.rst``: bench, coverage and mutants
+- ``route-05.rst``: the router's whole schedule in one stage, the ECO's two routing faults, and
+  the whole signoff run on the final database
 - ``power.rst``: standard-cell power at the three loads, with the split and the macros
 - ``bist.rst``: March C- through the TAP on netlists, with a stuck read bit
 - ``route-02.rst``: the closure run, from synthesis of the new RTL to the routed database, its signoff run and the ECO's trials
