@@ -11,13 +11,12 @@ the south edge, and its JTAG and scan ports are on the north edge. The die is
 158.112 x 132.300 um, wide east-west, around a core of 155.952 x 130.140 um,
 and it is fixed at the RTL freeze.
 
-Figures below name the run that produced them. Power, IR drop and the chains
-are from run route-02 in runs/, routed from the RTL of commit e614b5c and judged
-before its hold ECO, which is not signed off. ``make handoff`` built and read
-back every view from that database (runs/route-02.rst, Hand-off views), but the
-pin spans, latencies and model tables below are still those of run route-01,
-the first routed database. The views are built from the final database by
-``make handoff`` into build/handoff.
+Figures below name the run that produced them. Pin spans, latencies, power, IR
+drop and the chains are from run route-05 in runs/, the final database after the
+hold ECO, routed from the RTL of commit e614b5c; it is not signed off (corner
+spacings from the ECO's routing round, runs/route-05.rst). ``make handoff``
+built and read back every view from that database, into build/handoff. The model
+tables further below are still those of run route-01.
 
 
 Outline and pins
@@ -25,21 +24,21 @@ Outline and pins
 
 Every signal pin lies on the die edge, with x measured from the west die edge
 and y from the south die edge. The abstract LEF gives the exact position of each
-pin. The spans below are those of run route-01:
+pin. The spans below are those of run route-05:
 
 =====  ========  =====  ======  ==============================================
 edge   length    pins   layers  interfaces and span
 =====  ========  =====  ======  ==============================================
-west   132.3 um  798    M4, M6  VRF read (y = 28.9 to 93.1 um), core_clk and
-                                core_rst_n (y = 91.3 to 91.7 um), commit
-                                (y = 82.4 to 123.8 um), freelist (y = 92.7 to
-                                118.1 um)
-east   132.3 um  692    M4, M6  drain (y = 1.0 to 103.3 um)
-south  158.1 um  710    M5, M7  AXI4-Lite and axi_aclken (x = 0.8 to 57.6 um),
+west   132.3 um  798    M4, M6  VRF read (y = 28.9 to 92.6 um), core_clk and
+                                core_rst_n (y = 89.1 to 89.2 um), commit
+                                (y = 77.5 to 115.2 um), freelist (y = 89.0 to
+                                111.6 um)
+east   132.3 um  692    M4, M6  drain (y = 0.8 to 119.4 um)
+south  158.1 um  710    M5, M7  AXI4-Lite and axi_aclken (x = 0.8 to 61.5 um),
                                 return bus in (x = 61.6 to 99.9 um)
 north  158.1 um  640    M5, M7  return bus out (x = 61.7 to 99.6 um), JTAG,
                                 scan_in, scan_out, scan_en and test_mode
-                                (x = 139.3 to 156.4 um)
+                                (x = 139.3 to 156.7 um)
 =====  ========  =====  ======  ==============================================
 
 The return-bus pins are held within the x span of the macro rows, 61.6 to
@@ -77,21 +76,20 @@ Power
 
 Power is computed at TT from the testbench's activity on the final netlist with
 the extracted parasitics. The loads are defined in the vsdb specification,
-section Power. Standard-cell power of run route-02's routed database before
-the hold ECO (checks/power.py --split, runs/power.rst; the check fails on 19
-buffers that drive nothing, whose power is left out, so the figures are
-estimates):
+section Power. Standard-cell power of run route-05's final database
+(checks/power.py --split, runs/route-05.rst; estimates, since the macro views
+are typical only):
 
 =======  ===========  ================  ========
 load     cells        share of full     limit
 =======  ===========  ================  ========
-full     39.597 mW    100%              reference
-partial  11.619 mW    29.3%             40%
+full     39.622 mW    100%              reference
+partial  11.621 mW    29.3%             40%
 idle     2.589 mW     6.5%              15%
 =======  ===========  ================  ========
 
 The macros add 51.9 mW at full load at their Liberty power (estimate, run
-route-02), from the kit's typical-only views; at the stated SRAM power they
+route-05), from the kit's typical-only views; at the stated SRAM power they
 add 29.5 mW at every load. jtag_tck is stopped in the idle load.
 
 
@@ -104,7 +102,7 @@ hierarchy the drops of the levels add, so the chip's IR limit is shared between
 the levels, and the package and chip grid up to the bumps must fit in what the
 chip allows beyond the block's share.
 
-Sign-off of run route-02's routed database computed the drop at 118.7 mW, its
+Sign-off of run route-05's final database computed the drop at 118.7 mW, its
 power figure at TT from the bench's activity. Of that, 80.2 mW is in the
 macros, which is their Liberty power with the 2.5 mW per 64x64 and 1.5 mW per
 32x46 of the IR budget added to each:
@@ -112,11 +110,11 @@ macros, which is their Liberty power with the 2.5 mW per 64x64 and 1.5 mW per
 ====  ==========  ================  =====
 rail  worst drop  share of 0.70 V   limit
 ====  ==========  ================  =====
-VSS   15.6 mV     2.23% (estimate)  2.4%
-VDD   11.8 mV     1.68% (estimate)  2.4%
+VSS   15.9 mV     2.27% (estimate)  2.4%
+VDD   11.8 mV     1.69% (estimate)  2.4%
 ====  ==========  ================  =====
 
-Both rails meet the limit in run route-02 (route-01, with the earlier grid:
+Both rails meet the limit in run route-05 (route-01, with the earlier grid:
 VSS 2.90%, VDD 2.57%). The figures are estimates, because the macro views are
 typical only.
 
@@ -161,14 +159,14 @@ jtag_tck may be stopped in functional operation.
 The port budgets count from the mean arrival of the clock at the block's
 registers, and the chip's clock tree must be balanced to it. The hand-off
 constraints carry that arrival as the latency from the clock port to the
-register nearest the mean, early and late, measured on run route-01 in func:
+register nearest the mean, early and late, measured on run route-05 in func:
 
 ==========  ==================  ==================  ==================
 clock       SS                  TT                  FF
 ==========  ==================  ==================  ==================
-core_clk    461.9 to 530.3 ps   343.1 to 394.6 ps   276.3 to 317.0 ps
-axi_clk     533.6 to 605.8 ps   398.9 to 451.8 ps   323.6 to 365.8 ps
-jtag_tck    117.6 to 134.7 ps   89.7 to 102.5 ps    73.3 to 83.6 ps
+core_clk    378.8 to 433.9 ps   281.0 to 325.0 ps   226.6 to 262.3 ps
+axi_clk     367.5 to 419.9 ps   275.1 to 313.6 ps   222.8 to 253.2 ps
+jtag_tck    115.8 to 132.4 ps   87.9 to 100.4 ps    71.6 to 81.7 ps
 ==========  ==================  ==================  ==================
 
 axi_clk is counted from port core_clk through the AXI gate.
@@ -324,7 +322,7 @@ Scan
 ----
 
 Every flop is on one of 16 scan chains, chain ``k`` from scan_in[k] to
-scan_out[k]. In run route-02 the chains hold 826 to 827 flops, 13,225 in all,
+scan_out[k]. In run route-05 the chains hold 826 to 827 flops, 13,225 in all,
 and take about 8.3 us to load at 100 MHz. The tester must drive core_clk and
 jtag_tck in phase in shift, because the chains cross between the clocks
 synchronously. The chains take the axi_clk flops first, then the jtag_tck flops
@@ -548,15 +546,11 @@ Known weaknesses
 * Two mutants survive in control logic, a power-saving enable of the residual
   register and the reset term of the drain clock gate's enable. No port shows
   them.
-* Run route-02 meets hold in every mode and corner and IR drop, but misses
-  setup at SS (-40.7 ps in func and bist, into line-macro read addresses) and
-  slew on 28 pins, and is not signed off. Its hold ECO (run eco-01) repairs
-  these before routing, but routed the whole block again, and its routed
-  database was lost to a fill step that has since been fixed. Run route-03
-  makes the same repairs on the global-route database, before detailed
-  routing, but its detailed routing was stopped after the first pass for
-  time, and run route-04, with faster routing, was stopped in its second routing
-  stage, so no routed database has them yet.
+* Run route-05's final database meets setup, hold, slew, IR drop and LVS, but
+  the hold ECO's routing round left 43 corner spacings on M2 and M3 between its
+  new wires and the wires it held (22 under the kit's 20 nm rule), so it is not
+  signed off. The routed database before the ECO is clean there but misses
+  setup by 7.8 ps, hold by 1.1 ps and slew on two pins.
 * The capture observation flops load in bist as well, where nothing reads
   them, so bist.sdc times setup into them over ten core periods; a chip that
   applies capture at the functional period must time those paths itself.
