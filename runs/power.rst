@@ -12,8 +12,8 @@ document, section Power.
 The current RTL had not been routed when these figures were taken. They are from the netlist and
 SPEF of run route-01 (commit 6230490, before the capture
 observation and the new BIST start), simulated with the test cases as they are now, in which the
-workload takes its masks from random data registers. The table for the final netlist is left
-open at the end.
+workload takes its masks from random data registers. The figures of the final database of run
+route-05 are in the last section but one.
 
 Windows
 =======
@@ -329,9 +329,33 @@ netlist holds, when its groups do not add up to the standard-cell power, or when
 other macro instances. The failing inputs of the checks document, section Failing inputs, still
 apply to the rest of the script.
 
+Final database of route-05
+==========================
+
+The same check on the final database of run route-05 (after its hold ECO, RTL of commit e614b5c,
+``make final-power``), whose netlist has the capture observation and the TAP's BIST start with
+reset. The windows are those above (idle 1,480 cycles, partial 1,265, full 2,741), and no cell
+output was left without parasitics::
+
+    load      cells (mW)  share of full load  limit      macros (mW, estimate)  total (mW, estimate)
+    idle           2.589                6.5%  15%                        1.676                 4.265
+    partial       11.621               29.3%  40%                       15.245                26.866
+    full          39.622              100.0%  reference                 51.913                91.535
+
+    load       clock tree    registers        logic        cells   clock tree   return-bus   return-bus      macros,      macros,
+                     (mW)         (mW)         (mW)         (mW)        share   flops (mW)  flops share Liberty (mW)  stated (mW)
+    idle            0.811        0.945        0.833        2.589        31.3%        0.777        30.0%        1.676       29.500
+    partial         3.631        4.152        3.837       11.621        31.2%        0.795         6.8%       15.245       29.500
+    full            9.284       14.932       15.405       39.622        23.4%        2.882         7.3%       51.913       29.500
+    POWER PASS
+
+In idle the clock tree takes 31.3% and the return-bus flops 30.0% of the standard-cell power.
+signoff's ir used 118.7 mW on the same database: the workload's cell power with each macro's
+Liberty power plus the stated SRAM power (2.5 mW per 64x64, 1.5 mW per 32x46).
+
 Not covered
 ===========
 
 The activity comes from a simulation without cell delays, so glitch power is left out. Only the
-typical corner is reported. The table above is from the routed database before the ECO, not
-from a final database.
+typical corner is reported. The detailed tables above are from route-01's netlist; only the
+figures of the last section come from the final database.
