@@ -40,12 +40,13 @@ doc:
 	mkdir -p build/doc
 	for file in doc/*.rst; do python3 -m docutils --report=2 --halt=2 $$file build/doc/$$(basename $$file .rst).html; done
 
-# every result from a clean checkout: the flow to GDS, the signoff command and the project's own
-# checks on the final database
+# every result from a clean checkout: the flow to GDS, the signoff command, the project's own
+# checks on the final database and the hand-off views
 signoff: eco
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) -k final-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 final-checks: check-four-state final-scan-shift final-counts final-clock-skew final-power \
