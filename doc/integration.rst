@@ -549,7 +549,7 @@ Known weaknesses
 * Run route-05's final database meets setup, hold, slew, IR drop and LVS, but
   the hold ECO's routing round left 43 corner spacings on M2 and M3 between its
   new wires and the wires it held (22 under the kit's 20 nm rule), so it is not
-  signed off. The routed database before the ECO is clean there but misses
+  signed off, and release 1.0 has not been made. The routed database before the ECO is clean there but misses
   setup by 7.8 ps, hold by 1.1 ps and slew on two pins.
 * The capture observation flops load in bist as well, where nothing reads
   them, so bist.sdc times setup into them over ten core periods; a chip that

@@ -199,6 +199,31 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - 61,080 standard cells after the ECO
 
+   * - eco-02
+     - route-05's database after the ECO's repair rounds; routing-round variants not committed
+     - the ECO's routing round only, three variants (in place with held nets don't-touch; checked
+       in the block with obstructions at the markers; checked with the held nets of each marker
+       routed again)
+     - as route-05
+     - as route-05
+     - as route-05
+     - 0
+     - see runs/eco-02.rst
+     - 20,296
+     - as route-05
+
+   * - release-1.0 (first run)
+     - clean clone of commit d992665, ``make signoff``
+     - detailed routing killed by the kernel's out-of-memory killer in its seventh pass, after 2 h 44
+       min; route-05's marker counts in every pass up to then
+     - +21.1 func at SS after the global-route rounds (estimate)
+     - 0 after the rounds (estimate)
+     - +25.5 at SS after the rounds (estimate)
+     - 0
+     - 5 router markers after seven passes (route-05: 5)
+     - 20,296
+     - as route-05
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -217,3 +242,6 @@ Records:
 - ``eco-01.rst``: the ECO of route-02: macro clock skew, setup margin, why the routing round routes the whole block, and the fill step that failed after it
 - ``route-03.rst``: the ECO's rounds moved before detailed routing, the ECO's routing of its own nets in a scratch block, and why detailed routing is slow
 - ``route-04.rst``: where the router's time goes (worker set-up against routing, per 10 um square), the grid above M7 off while routing, sparse rail vias, and routing in two stages
+- ``eco-02.rst``: why the ECO's routing round leaves corner spacings, and three tries at them
+- ``release-1.0.rst``: the first release run, killed in detailed routing, and the release bars on
+  route-05's final database

@@ -61,10 +61,19 @@ check but routing and drc: the hold ECO's routing round left 43 corner spacings 
 between the wires it made and the wires it held (22 of them under the kit's 20 nm rule), which
 stand open in signoff/pending. The round routes the changed nets in a scratch block in which
 every other net is held as special wiring, and its router counts no corner spacing against those
-shapes. The routed database before the ECO is clean in routing, DRC and LVS, but misses setup by
+shapes. Three tries at the round missed (runs/eco-02.rst), so the item stays open with its best
+figure. The routed database before the ECO is clean in routing, DRC and LVS, but misses setup by
 7.8 ps, hold by 1.1 ps and slew on two pins, which the ECO repairs. Every own check passes on the
 final database, and `make handoff` built every view from it and read them back (HANDOFF PASS).
-Release 1.0 has not been made.
+
+## Release
+
+Release 1.0 has not been made. Its first run, `make signoff` from a clean clone of commit
+d992665, repeated route-05's router passes marker for marker and was then killed by the kernel's
+out-of-memory killer in the seventh pass of detailed routing, because other runs shared the
+machine (runs/release-1.0.rst). `signoff run --release` on route-05's final database ends
+SIGNOFF FAIL on routing and drc alone, the open rows of signoff/pending. Release 1.0 will be the
+commit from which a whole `make signoff` completes, with this section naming it.
 
 Known weaknesses:
 
@@ -106,7 +115,7 @@ The design is flat, so no flat-timing script across levels is needed.
 | `make cts`, `make grt`, `make route_a`, `make route`, `make finish` | the clock tree, global route with the ECO's repair rounds, detailed routing (the router's whole schedule, then fill; a route_a that ends with markers is repaired net by net in a session of its own), and the final report, extraction and GDS |
 | `make stage_timing STAGE=5_1_grt CORNER=FF` | timing of a stage's database at one corner, in a session of its own |
 | `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session (the `grt` stage runs the same rounds on global-route parasitics before detailed routing); the routing round, which routes the changed nets in a scratch block with every other net held, with the held nets that touch a changed cell or that its markers name (VSDB_ECO_ROUTE_FULL=1 routes the whole block again); fill, final report and GDS. Its database is the final one |
-| `make signoff` | the flow to GDS and the ECO, the whole signoff run and every own check on the final database |
+| `make signoff` | the flow to GDS and the ECO, the whole signoff run, every own check and the hand-off views on the final database (about four hours on this machine alone; detailed routing holds up to 22 GB) |
 | `signoff run signoff/vsdb.toml -D final=base` | the whole signoff run on the routed database before the ECO |
 | `make -k final-checks VSDB_FINAL=$PWD/build/flow/results/asap7/vsdb/base VSDB_FINAL_STAGE=` | the own checks on that database, without running the ECO |
 | `make final-checks` | the own checks on the final database: four-state, scan shift, gating and SLVT shares, clock skew, power with its split, SRAM enables, capture, BIST through the TAP |
