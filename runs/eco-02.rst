@@ -62,3 +62,14 @@ passes, 4 after twelve more with three held nets released, and in the third roun
 after its first pass and 6 after five (4 end-of-line keep-outs and a spacing on M2, a spacing on
 M3), where it was stopped after 1 h 25 min on 6 threads. An obstruction next to a changed cell's
 pin leaves the new wire no legal way into the pin.
+
+Checking in the block and routing the held nets again
+=====================================================
+
+The same passes, with the held net of each marker routed again beside the new one (so that the
+scratch router sees both as regular wires) and an obstruction only where the held net is a clock
+or port net (7 of the 45), on 10 threads. In pass 2 the scratch block routed 112 nets, and 9
+markers stood after twelve router passes between the released nets and the next held ones; the
+round released three more held nets (_32037_, _32304_, _31914_) and routed 115 nets again.
+Each released net brings new line ends beside other held wires, so the count of markers does not
+fall to zero from one round to the next.
