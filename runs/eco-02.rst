@@ -70,6 +70,12 @@ The same passes, with the held net of each marker routed again beside the new on
 scratch router sees both as regular wires) and an obstruction only where the held net is a clock
 or port net (7 of the 45), on 10 threads. In pass 2 the scratch block routed 112 nets, and 9
 markers stood after twelve router passes between the released nets and the next held ones; the
-round released three more held nets (_32037_, _32304_, _31914_) and routed 115 nets again.
-Each released net brings new line ends beside other held wires, so the count of markers does not
-fall to zero from one round to the next.
+round released three more held nets (_32037_, _32304_, _31914_) and routed 115 nets again, to 0
+markers in the scratch block (710 after its first pass). The check in the block then read as many
+as before::
+
+    eco route: pass 1, 45 markers between two nets and 13 of one net in this block around the routed nets
+    eco route: pass 2, 46 markers between two nets and 14 of one net in this block around the routed nets
+
+Each released net brings new line ends beside other held wires, so the markers move outwards
+and do not fall. The run was stopped there, after 1 h on 10 threads.
