@@ -15,6 +15,10 @@ result, so the round routes a scratch block read from a DEF and copies the new w
   eco_held.py wires ROUTED.def NETS.txt OUT.tcl
       OUT.tcl rebuilds the wiring of the nets named in NETS.txt (one a line) from ROUTED.def with
       odb::dbWireEncoder; it fails on a named net that has no wiring there.
+  eco_held.py patch ROUTED.def NETS.txt MARKERS.rpt TECH.lef WIRES.tcl OUT.tcl
+      OUT.tcl is WIRES.tcl with a patch on each line end of a named net that a corner spacing
+      of MARKERS.rpt (drt::check_drc) names against a net that is not named: the end is
+      extended along its track until it overlaps the other shape by OVERLAP.
 
 Either mode exits non-zero on wiring it cannot read (TAPERRULE, POLYGON, a via that does not
 touch the element's current layer or an unknown token), so that no net is held or rebuilt with
@@ -358,11 +362,150 @@ def wires(routed_def, names_file, out_tcl):
     print(f'eco_held: wiring of {len(found)} nets written')
 
 
+# overlap of a patched line end with the held shape beside it, in DEF units (nm)
+OVERLAP = 4
+
+
+def net_rects(wiring, widths, rule, via_rects):
+    """metal and cut rectangles of a net's DEF wiring, with the layer of each"""
+    out = []
+    for element in wiring:
+        layer, taper, items = element_items(element)
+        prev = None
+        for item in items:
+            width = widths[layer] if taper or layer not in rule else rule[layer]
+            half = width // 2
+            if item[0] == 'p':
+                x, y, ext = item[1:]
+                if prev is not None:
+                    e0 = half if prev[2] is None else prev[2]
+                    e1 = half if ext is None else ext
+                    (x0, y0, a), (x1, y1, b) = sorted([(prev[0], prev[1], e0), (x, y, e1)])
+                    if x0 == x1:
+                        out.append((layer, x0 - half, y0 - a, x1 + half, y1 + b))
+                    else:
+                        out.append((layer, x0 - a, y0 - half, x1 + b, y1 + half))
+                prev = (x, y, ext)
+            elif item[0] == 'r':
+                out.append((layer, prev[0] + item[1], prev[1] + item[2], prev[0] + item[3], prev[1] + item[4]))
+            elif item[0] == 'v':
+                if item[1] not in via_rects:
+                    raise SystemExit(f'eco_held: no geometry for via {item[1]}')
+                metals = []
+                for name, x0, y0, x1, y1 in via_rects[item[1]]:
+                    out.append((name, prev[0] + x0, prev[1] + y0, prev[0] + x1, prev[1] + y1))
+                    if re.match(r'^M\d+$', name) and name != layer and name not in metals:
+                        metals.append(name)
+                if len(metals) != 1:
+                    raise SystemExit(f'eco_held: via {item[1]} off layer {layer}')
+                layer = metals[0]
+            elif item[0] == 'virtual':
+                prev = (item[1], item[2], None)
+    return out
+
+
+def line_end(rects, layer, box):
+    """the rectangle of a net whose line end borders a corner-spacing marker, and the way to
+    extend it"""
+    vertical = int(layer[1:]) % 2 == 1
+    for rect in rects:
+        if rect[0] != layer:
+            continue
+        if vertical and (rect[3] == box[0] or rect[1] == box[2]):
+            if rect[4] == box[1] and rect[2] < box[1]:
+                return rect, 'up'
+            if rect[2] == box[3] and rect[4] > box[3]:
+                return rect, 'down'
+        if not vertical and (rect[4] == box[1] or rect[2] == box[3]):
+            if rect[3] == box[0] and rect[1] < box[0]:
+                return rect, 'right'
+            if rect[1] == box[2] and rect[3] > box[2]:
+                return rect, 'left'
+    return None, None
+
+
+def patch(routed_def, names_file, markers_file, tech_lef, wires_tcl, out_tcl):
+    text = open(routed_def).read()
+    units = int(re.search(r'^UNITS DISTANCE MICRONS (\d+) ;', text, re.M).group(1))
+    widths = {name: round(w * units) for name, w in lef_widths(tech_lef).items()}
+    via_rects = via_shapes(tech_lef, text, units)
+    rules = {}
+    if re.search(r'^NONDEFAULTRULES', text, re.M):
+        start, end = section(text, 'NONDEFAULTRULES')
+        for name, tokens, raw in entries(text[start.end():end.start()]):
+            rules[name] = {m.group(1): int(m.group(2))
+                           for m in re.finditer(r'\+ LAYER (\S+) WIDTH (\d+)', raw)}
+    wanted = [line.strip() for line in open(names_file) if line.strip()]
+    start, end = section(text, 'NETS')
+    rects = {}
+    for name, tokens, raw in entries(text[start.end():end.start()]):
+        plain = name.replace('\\', '')
+        if plain not in wanted:
+            continue
+        head, plus, wiring = split_entry(tokens)
+        rule = {}
+        for statement in plus:
+            if statement[0] == 'NONDEFAULTRULE':
+                rule = rules[statement[1]]
+        try:
+            rects[plain] = net_rects(wiring, widths, rule, via_rects)
+        except ValueError as error:
+            raise SystemExit(f'eco_held: net {plain}: {error}')
+    missing = [name for name in wanted if name not in rects]
+    if missing:
+        raise SystemExit(f'eco_held: {len(missing)} nets without wiring in {routed_def}: {missing[:5]}')
+
+    report = open(markers_file).read()
+    markers = re.findall(r'violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \((\S+), (\S+)\) - '
+                         r'\((\S+), (\S+)\) on Layer (\S+)', report)
+    if len(markers) != report.count('violation type:'):
+        raise SystemExit(f'eco_held: {report.count("violation type:")} markers in {markers_file}, '
+                         f'{len(markers)} read')
+    patches = {}
+    found = 0
+    count = 0
+    for kind, sources, x0, y0, x1, y1, layer in markers:
+        nets = [name.replace('\\', '') for name in re.findall(r'net:(\S+)', sources)]
+        if kind != 'Corner Spacing' or len(nets) != 2:
+            continue
+        routed = [name for name in nets if name in rects]
+        if len(routed) != 1:
+            continue
+        found += 1
+        box = [round(float(value) * units) for value in (x0, y0, x1, y1)]
+        rect, way = line_end(rects[routed[0]], layer, box)
+        if rect is None:
+            print(f'eco patch: no line end of {routed[0]} at the corner spacing on {layer} at {x0} {y0}')
+            continue
+        _, rx0, ry0, rx1, ry1 = rect
+        extension = {'up': (rx0, ry1, rx1, box[3] + OVERLAP), 'down': (rx0, box[1] - OVERLAP, rx1, ry0),
+                     'right': (rx1, ry0, box[2] + OVERLAP, ry1), 'left': (box[0] - OVERLAP, ry0, rx0, ry1)}[way]
+        patches.setdefault(routed[0], []).append((layer, extension))
+        count += 1
+
+    out = []
+    current = None
+    for line in open(wires_tcl).read().splitlines():
+        if line.startswith('eco_wire_begin '):
+            current = line.split(None, 1)[1].strip('{}')
+        if line == 'eco_wire_end' and current in patches:
+            for layer, (px0, py0, px1, py1) in patches[current]:
+                x, y = (px0 + px1) // 2, (py0 + py1) // 2
+                out += [f'eco_wire_path {layer} 0', f'eco_wire_point {x} {y}',
+                        f'eco_wire_rect {px0 - x} {py0 - y} {px1 - x} {py1 - y}']
+        out.append(line)
+    open(out_tcl, 'w').write('\n'.join(out) + '\n')
+    print(f'eco patch: {found} corner spacings between routed and held wires in {markers_file}, '
+          f'{count} line ends of {len(patches)} nets extended')
+
+
 def main():
     if len(sys.argv) in (5, 7, 8) and sys.argv[1] == 'special':
         special(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == 'wires':
         wires(*sys.argv[2:])
+    elif len(sys.argv) == 8 and sys.argv[1] == 'patch':
+        patch(*sys.argv[2:])
     else:
         sys.exit(__doc__)
 

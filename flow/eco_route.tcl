@@ -13,10 +13,10 @@
 # (flow/eco_held.py special, flow/eco_route_held.tcl), and their wiring is copied back from the
 # scratch block's DEF with the wire encoder (flow/eco_held.py wires). On the kit's small example
 # block (gcd, 141 of 431 nets cut) this routed to 0 markers in seconds and left the other 290
-# nets' wires as they were, and the kit's KLayout deck then read 7 corner-to-corner spacings of
-# 18 to 20 nm (M2.S.6, M3.S.6) between new and held wires, which the router's rule (18 nm) allows;
-# signoff's drc judges the result. VSDB_ECO_ROUTE_FULL=1 routes the whole block again from its
-# guides instead, with the settings of the flow's own routing stage (about four hours).
+# nets' wires as they were, but left corner spacings of 18 to 20 nm between new and held wires,
+# which flow/eco_patch.tcl then finds and patches in the block. VSDB_ECO_ROUTE_FULL=1 routes the
+# whole block again from its guides instead, with the settings of the flow's own routing stage
+# (about four hours).
 set platform $::env(PLATFORM_DIR)
 set out $::env(VSDB_ECO_REPORTS)
 file mkdir $out
@@ -282,6 +282,8 @@ if {!$full} {
   }
   puts [exec python3 $here/eco_held.py wires $scratch/routed.def $scratch/nets.txt $scratch/wires.tcl]
   source $scratch/wires.tcl
+
+  source $here/eco_patch.tcl
 } else {
 set removed 0
 foreach net [$block getNets] {

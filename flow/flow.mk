@@ -134,7 +134,7 @@ VSDB_ECO_SETUP_MARGIN := 10
 VSDB_ECO_CLOCK_TRIGGER := 0
 VSDB_ECO_CLOCK_TARGET := 5
 VSDB_ECO_ROUTE_IN := $(VSDB_STAMPS)/eco_repair $(VSDB_ROOT)/flow/eco_route.tcl $(VSDB_ROOT)/flow/config_route.mk \
-  $(VSDB_ROOT)/flow/eco_held.py $(VSDB_ROOT)/flow/eco_route_held.tcl
+  $(VSDB_ROOT)/flow/eco_held.py $(VSDB_ROOT)/flow/eco_route_held.tcl $(VSDB_ROOT)/flow/eco_patch.tcl $(VSDB_ROOT)/flow/eco_check.tcl
 VSDB_ECO_FINISH_IN := $(VSDB_STAMPS)/eco_route $(VSDB_ROOT)/flow/eco_fill.tcl
 
 eco_repair: finish

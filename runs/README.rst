@@ -224,6 +224,17 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - as route-05
 
+   * - eco-03
+     - route-05's build, the ECO's routing round with the patch of flow/eco_patch.tcl
+     - the ECO (routing round on 4 threads), GDS, signoff routing and drc
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 corner spacings (route-05: 43); routing and drc pass
+     - 20,296
+     - as route-05
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -245,3 +256,5 @@ Records:
 - ``eco-02.rst``: why the ECO's routing round leaves corner spacings, and three tries at them
 - ``release-1.0.rst``: the first release run, killed in detailed routing, and the release bars on
   route-05's final database
+- ``eco-03.rst``: the corner spacings of the ECO's routing round found by the router's checker and
+  patched

@@ -29,7 +29,7 @@ unless another run is named.
 | hold, every mode and corner | no negative slack | met: func +4.4 ps at FF, +18.1 ps at SS; shift +6.1 ps and bist +5.2 ps at FF | route-05 final, signoff slack |
 | slew | 0.32 ns | no pin over, worst 0.318 ns at SS | route-05 final, signoff electrical |
 | clock-pin slew at TT | 60 ps | 43.2 ps | route-05 final, signoff clocks |
-| routing, DRC, LVS | clean | LVS passes; 43 corner spacings (13 on M2, 30 on M3) in signoff routing and 22 in the kit's deck, all from the ECO's routing round; the routed database before the ECO is clean (0 markers after 8 passes, 2 h 14 min on 14 threads) | route-05 |
+| routing, DRC, LVS | clean | LVS passes; 43 corner spacings (13 on M2, 30 on M3) in signoff routing and 22 in the kit's deck, all from the ECO's routing round, and none once patched (eco-03, routing and drc only); the routed database before the ECO is clean (0 markers after 8 passes, 2 h 14 min on 14 threads) | route-05, eco-03 |
 | equivalence, gate-level bench, crossings | pass | pass | route-05 final, signoff |
 | aligned LMUL-8 store | 8 cycles | 8.00 | signoff bench, route-05 run |
 | unaligned LMUL-8 store | 9 cycles | 9.00 | signoff bench, route-05 run |
@@ -56,15 +56,13 @@ every path through a macro, the macro power and the IR figures are estimates.
 
 ## Status
 
-The design is not signed off. signoff's whole run on route-05's final database passes every
-check but routing and drc: the hold ECO's routing round left 43 corner spacings on M2 and M3
-between the wires it made and the wires it held (22 of them under the kit's 20 nm rule), which
-stand open in signoff/pending. The round routes the changed nets in a scratch block in which
-every other net is held as special wiring, and its router counts no corner spacing against those
-shapes. Three tries at the round missed (runs/eco-02.rst), so the item stays open with its best
-figure. The routed database before the ECO is clean in routing, DRC and LVS, but misses setup by
-7.8 ps, hold by 1.1 ps and slew on two pins, which the ECO repairs. Every own check passes on the
-final database, and `make handoff` built every view from it and read them back (HANDOFF PASS).
+The design is not signed off yet. signoff's whole run on route-05's final database passed every
+check but routing and drc, which failed on 43 corner spacings on M2 and M3 between the wires
+that the hold ECO's routing round made and the wires it held (runs/route-05.rst). The routing
+round now finds those line ends with the router's own checker and extends them along their
+tracks (flow/eco_patch.tcl), and on route-05's database so patched signoff's routing and drc
+pass (runs/eco-03.rst). signoff/pending lists no open item. The whole run on a database built
+with the patch is the release run below.
 
 ## Release
 
@@ -96,8 +94,9 @@ Known weaknesses:
   per-entry clock gates stand together with the roots of their gated clocks' trees (44 gates and
   37 BUFx12 in 8 x 8 um); the band is 70 to 90% full per 10 um square (runs/route-03.rst,
   runs/route-04.rst).
-- The ECO's routing round leaves corner spacings between new and held wires (route-05: 43), as
-  described under Status.
+- The ECO's routing round counts no corner spacing against held wires, so its line ends are
+  patched in the block afterwards (runs/eco-03.rst). A marker of another kind between new and
+  held wires would only be seen by signoff.
 - In a shift-mode session OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1, so the flow's own shift timing gives axi_clk no latency; only signoff times the AXI
   branch in shift.
@@ -114,7 +113,7 @@ The design is flat, so no flat-timing script across levels is needed.
 | `make place`, `make timing`, `make ir` | the flow through placement, placed timing at SS, the IR estimate |
 | `make cts`, `make grt`, `make route_a`, `make route`, `make finish` | the clock tree, global route with the ECO's repair rounds, detailed routing (the router's whole schedule, then fill; a route_a that ends with markers is repaired net by net in a session of its own), and the final report, extraction and GDS |
 | `make stage_timing STAGE=5_1_grt CORNER=FF` | timing of a stage's database at one corner, in a session of its own |
-| `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session (the `grt` stage runs the same rounds on global-route parasitics before detailed routing); the routing round, which routes the changed nets in a scratch block with every other net held, with the held nets that touch a changed cell or that its markers name (VSDB_ECO_ROUTE_FULL=1 routes the whole block again); fill, final report and GDS. Its database is the final one |
+| `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session (the `grt` stage runs the same rounds on global-route parasitics before detailed routing); the routing round, which routes the changed nets in a scratch block with every other net held, with the held nets that touch a changed cell or that its markers name, and then extends the new line ends that the router's checker finds at a corner spacing to a held wire (VSDB_ECO_ROUTE_FULL=1 routes the whole block again); fill, final report and GDS. Its database is the final one |
 | `make signoff` | the flow to GDS and the ECO, the whole signoff run, every own check and the hand-off views on the final database (about four hours on this machine alone; detailed routing holds up to 22 GB) |
 | `signoff run signoff/vsdb.toml -D final=base` | the whole signoff run on the routed database before the ECO |
 | `make -k final-checks VSDB_FINAL=$PWD/build/flow/results/asap7/vsdb/base VSDB_FINAL_STAGE=` | the own checks on that database, without running the ECO |
