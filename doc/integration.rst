@@ -12,11 +12,10 @@ the south edge, and its JTAG and scan ports are on the north edge. The die is
 and it is fixed at the RTL freeze.
 
 Figures below name the run that produced them. Pin spans, latencies, power, IR
-drop and the chains are from run route-05 in runs/, the final database after the
-hold ECO, routed from the RTL of commit e614b5c; it is not signed off (corner
-spacings from the ECO's routing round, runs/route-05.rst). ``make handoff``
-built and read back every view from that database, into build/handoff. The model
-tables further below are still those of run route-01.
+drop, the chains and the model table are from release 1.0 (commit 9d945e0),
+whose ``make signoff`` rebuilt the block from a clean checkout, ended with
+SIGNOFF PASS on the final database after the hold ECO, and built and read back
+every view into build/handoff (runs/release-1.0.rst).
 
 
 Outline and pins
@@ -24,7 +23,7 @@ Outline and pins
 
 Every signal pin lies on the die edge, with x measured from the west die edge
 and y from the south die edge. The abstract LEF gives the exact position of each
-pin. The spans below are those of run route-05:
+pin. The spans below are those of release 1.0:
 
 =====  ========  =====  ======  ==============================================
 edge   length    pins   layers  interfaces and span
@@ -76,8 +75,8 @@ Power
 
 Power is computed at TT from the testbench's activity on the final netlist with
 the extracted parasitics. The loads are defined in the vsdb specification,
-section Power. Standard-cell power of run route-05's final database
-(checks/power.py --split, runs/route-05.rst; estimates, since the macro views
+section Power. Standard-cell power of release 1.0's final database
+(checks/power.py --split, runs/power.rst; estimates, since the macro views
 are typical only):
 
 =======  ===========  ================  ========
@@ -88,8 +87,8 @@ partial  11.621 mW    29.3%             40%
 idle     2.589 mW     6.5%              15%
 =======  ===========  ================  ========
 
-The macros add 51.9 mW at full load at their Liberty power (estimate, run
-route-05), from the kit's typical-only views; at the stated SRAM power they
+The macros add 51.9 mW at full load at their Liberty power (estimate,
+release 1.0), from the kit's typical-only views; at the stated SRAM power they
 add 29.5 mW at every load. jtag_tck is stopped in the idle load.
 
 
@@ -102,7 +101,7 @@ hierarchy the drops of the levels add, so the chip's IR limit is shared between
 the levels, and the package and chip grid up to the bumps must fit in what the
 chip allows beyond the block's share.
 
-Sign-off of run route-05's final database computed the drop at 118.7 mW, its
+Sign-off of release 1.0's final database computed the drop at 118.7 mW, its
 power figure at TT from the bench's activity. Of that, 80.2 mW is in the
 macros, which is their Liberty power with the 2.5 mW per 64x64 and 1.5 mW per
 32x46 of the IR budget added to each:
@@ -114,7 +113,7 @@ VSS   15.9 mV     2.27% (estimate)  2.4%
 VDD   11.8 mV     1.69% (estimate)  2.4%
 ====  ==========  ================  =====
 
-Both rails meet the limit in run route-05 (route-01, with the earlier grid:
+Both rails meet the limit in release 1.0 (route-01, with the earlier grid:
 VSS 2.90%, VDD 2.57%). The figures are estimates, because the macro views are
 typical only.
 
@@ -159,7 +158,7 @@ jtag_tck may be stopped in functional operation.
 The port budgets count from the mean arrival of the clock at the block's
 registers, and the chip's clock tree must be balanced to it. The hand-off
 constraints carry that arrival as the latency from the clock port to the
-register nearest the mean, early and late, measured on run route-05 in func:
+register nearest the mean, early and late, measured on release 1.0 in func:
 
 ==========  ==================  ==================  ==================
 clock       SS                  TT                  FF
@@ -322,7 +321,7 @@ Scan
 ----
 
 Every flop is on one of 16 scan chains, chain ``k`` from scan_in[k] to
-scan_out[k]. In run route-05 the chains hold 826 to 827 flops, 13,225 in all,
+scan_out[k]. In release 1.0 the chains hold 826 to 827 flops, 13,225 in all,
 and take about 8.3 us to load at 100 MHz. The tester must drive core_clk and
 jtag_tck in phase in shift, because the chains cross between the clocks
 synchronously. The chains take the axi_clk flops first, then the jtag_tck flops
@@ -489,37 +488,40 @@ run route-01.
 The check times each model against the flat netlist with its SPEF and the same
 constraints, port by port, with 10 fF on the outputs, and again with 25 fF,
 which tests the tables between the loads they were fitted at. The worst slack
-of each interface and the largest difference at any of its ports, in run
-route-01:
+of each interface and the largest difference at any of its ports, in release
+1.0:
 
 ================  =====  =========  =========  =======  =======
 interface         ports  setup, SS  hold, FF   10 fF    25 fF
 ================  =====  =========  =========  =======  =======
-commit in           137       31.4       18.2     0.00
-commit out            2      232.9       99.4     0.00     0.14
-VRF request out       8      343.4       73.3     0.00     0.84
-VRF data in         576      209.3        9.4     0.00
-freelist out         73      238.0       47.5     0.00     0.92
-drain out           691      311.4       48.3     0.00     1.18
-drn_ready in          1       39.5       18.3     0.00
-AXI in               38      738.3      -40.8     0.00
-AXI out              31      998.3       51.2     0.00     0.92
-axi_aclken in         1      351.4       20.9     0.00
-return bus in       601      102.7        6.7     0.00
-return bus out      601      254.2       68.0     0.00     0.65
-core_rst_n in         1       89.5       16.5     0.00
-JTAG in               3    11777.6       15.5     0.00
-JTAG out              1     1734.8    10086.8     0.00     0.02
-scan in              16      251.2      -35.8     0.00
-scan out             16      277.2       57.1     0.00     1.04
+commit in           137       76.3       15.5     0.00
+commit out            2      212.8       97.9     0.00     0.27
+VRF request out       8      376.0       68.5     0.00     0.25
+VRF data in         576      250.7       13.4     0.00
+freelist out         73      175.6       60.8     0.00     1.05
+drain out           691      334.3       51.2     0.00     1.12
+drn_ready in          1       85.2        8.8     0.00
+AXI in               38      741.3       -3.8     0.00
+AXI out              31      984.4       50.5     0.00     0.99
+axi_aclken in         1      287.6       84.1     0.00
+return bus in       601       81.6       12.2     0.00
+return bus out      601      231.9       59.3     0.00     0.82
+core_rst_n in         1      135.5        3.6     0.00
+JTAG in               3    11785.9        9.2     0.00
+JTAG out              1     1733.1    10087.3     0.00     0.03
+scan in              16      255.3        4.9     0.00
+scan out             16      293.3       64.6     0.00     1.06
 ================  =====  =========  =========  =======  =======
 
 The slacks are in ps and the same in both views at 10 fF. The last two columns
 give the largest difference in ps at any port of the interface at SS, TT and
 FF. The check's tolerance is 0.5 ps at 10 fF and 5 ps at 25 fF. The negative
-hold slack into the AXI registers and from scan_in is the hold miss of run
-route-01 that the ECO is to repair. It reads larger here than in the block's
-sign-off, because the hand-off constraints leave out the input driver's delay.
+hold slack into the AXI registers (-3.8 ps at FF) comes from the hand-off
+constraints, which leave out the input driver's delay. The chip's driver and
+wire into each AXI input must therefore add at least 3.8 ps at FF to the
+minimum budget. The BUFx4_ASAP7_75t_L driver that the block's own constraints
+assume does, and with it the block meets hold at every input (sign-off of
+release 1.0, +4.4 ps worst at FF).
 
 Limits
 ------
@@ -546,11 +548,10 @@ Known weaknesses
 * Two mutants survive in control logic, a power-saving enable of the residual
   register and the reset term of the drain clock gate's enable. No port shows
   them.
-* Run route-05's final database meets setup, hold, slew, IR drop and LVS, but
-  the hold ECO's routing round left 43 corner spacings on M2 and M3 between its
-  new wires and the wires it held (22 under the kit's 20 nm rule), so it is not
-  signed off, and release 1.0 has not been made. The routed database before the ECO is clean there but misses
-  setup by 7.8 ps, hold by 1.1 ps and slew on two pins.
+* The hold ECO's routing round counts no corner spacing against the wires it
+  holds, so the new line ends are patched in the block afterwards (43 line
+  ends of 15 nets in release 1.0). A marker of another kind between new and
+  held wires would be seen only by sign-off's routing and DRC checks.
 * The capture observation flops load in bist as well, where nothing reads
   them, so bist.sdc times setup into them over ten core periods; a chip that
   applies capture at the functional period must time those paths itself.

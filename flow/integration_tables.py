@@ -2,7 +2,8 @@
 
 Prints, for each die edge, the layers and pin count and the span of each interface along the
 edge, from the abstract LEF, and the clock latencies that the hand-off constraints carry for
-func at each corner. The integration notes copy these figures and name the run.
+func at each corner. With --check-log, prints instead the table of the timing models from the
+output of checks/handoff.py. The integration notes copy these figures and name the run.
 """
 import argparse
 import re
@@ -57,10 +58,60 @@ def edge_of(rect, width, height):
     return None
 
 
+def model_table(log):
+    tables = {}
+    corner = None
+    kind = None
+    for line in log.read_text().splitlines():
+        start = re.match(r"constraints and timing (\S+)$", line)
+        if start:
+            corner = start.group(1)
+            continue
+        if re.match(r"  timing \S+, func: worst slack", line):
+            kind = "10"
+            continue
+        if re.match(r"  outputs at \d+ fF in place of 10 fF", line):
+            kind = "25"
+            continue
+        if corner is None or kind is None or not line.startswith("  ") or line.startswith("  interface"):
+            if not line.startswith("  "):
+                kind = None
+            continue
+        fields = line[18:].split()
+        if len(fields) != 8 or not fields[0].isdigit():
+            continue
+        label = line[2:18].strip()
+        numbers = [None if value == "-" else float(value) for value in fields[1:7]]
+        tables.setdefault((corner, kind), {})[label] = (int(fields[0]), numbers)
+
+    for corner in ("SS", "TT", "FF"):
+        if (corner, "10") not in tables or (corner, "25") not in tables:
+            print(f"FAIL: {log} has no model table at {corner}")
+            return 1
+
+    print(f"{'interface':<16} {'ports':>5} {'setup, SS':>10} {'hold, FF':>10} {'10 fF':>7} {'25 fF':>7}")
+    for label, (ports, _) in tables[("SS", "10")].items():
+        setup = tables[("SS", "10")][label][1][0]
+        hold = tables[("FF", "10")][label][1][3]
+        near = max(value for corner in ("SS", "TT", "FF")
+                   for index, value in enumerate(tables[(corner, "10")][label][1])
+                   if index in (2, 5) and value is not None)
+        loaded = [value for corner in ("SS", "TT", "FF")
+                  for index, value in enumerate(tables[(corner, "25")].get(label, (0, []))[1])
+                  if index in (2, 5) and value is not None]
+        cells = ["-" if value is None else f"{value:.1f}" for value in (setup, hold)]
+        far = f"{max(loaded):.2f}" if loaded else ""
+        print(f"{label:<16} {ports:>5} {cells[0]:>10} {cells[1]:>10} {near:>7.2f} {far:>7}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="pin spans and latencies for the integration notes")
     parser.add_argument("--views", default="build/handoff", help="folder of make handoff")
+    parser.add_argument("--check-log", help="output of checks/handoff.py, for the table of the timing models")
     args = parser.parse_args()
+    if args.check_log:
+        return model_table(Path(args.check_log))
     views = Path(args.views)
 
     width, height, pins = read_lef(views / "vsdb.lef")

@@ -235,6 +235,18 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - as route-05
 
+   * - release-1.0
+     - clean clone of commit 9d945e0, ``make signoff``
+     - the whole flow, the hold ECO with the line-end patch, GDS, the whole signoff run (SIGNOFF
+       PASS), the own checks and the hand-off views; detailed routing 2 h 25 min on 14 threads
+     - +12.4 func and bist at SS (signoff)
+     - 0
+     - +4.4 at FF, met in every mode and corner
+     - 0
+     - 0 (signoff routing and drc)
+     - 20,296
+     - 52,577 synthesized, 61,080 standard cells
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -254,7 +266,7 @@ Records:
 - ``route-03.rst``: the ECO's rounds moved before detailed routing, the ECO's routing of its own nets in a scratch block, and why detailed routing is slow
 - ``route-04.rst``: where the router's time goes (worker set-up against routing, per 10 um square), the grid above M7 off while routing, sparse rail vias, and routing in two stages
 - ``eco-02.rst``: why the ECO's routing round leaves corner spacings, and three tries at them
-- ``release-1.0.rst``: the first release run, killed in detailed routing, and the release bars on
-  route-05's final database
+- ``release-1.0.rst``: the release run from a clean clone of commit 9d945e0, SIGNOFF PASS, and the
+  two earlier attempts that did not finish
 - ``eco-03.rst``: the corner spacings of the ECO's routing round found by the router's checker and
   patched

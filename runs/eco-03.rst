@@ -76,3 +76,6 @@ Both checks pass, so the rows vsdb:routing and vsdb:drc are removed from signoff
 
 Not run here: the rest of signoff and the own checks on the patched database. A patch adds at most
 12 nm of M2 or M3 to a net, and the whole run is left to the next ``make signoff``.
+
+The whole run was then made in release 1.0 from a clean checkout of commit 9d945e0, whose ECO
+patched the same 43 line ends and whose signoff run passed (runs/release-1.0.rst).

@@ -2,18 +2,12 @@
 Power
 =====
 
-Standard-cell power at the TT corner at idle, partial and full load, from a routed netlist with
-its SPEF and the activity of the bench runs idle, partial and workload on that netlist. The
-figures come from checks/power.py with ``--split`` (``make check-power-split``), which adds the
-split into clock tree, registers and logic, the power of the return-bus flops and the power of
-each macro to the figures of ``make check-power``. The method is described in the checks
-document, section Power.
-
-The current RTL had not been routed when these figures were taken. They are from the netlist and
-SPEF of run route-01 (commit 6230490, before the capture
-observation and the new BIST start), simulated with the test cases as they are now, in which the
-workload takes its masks from random data registers. The figures of the final database of run
-route-05 are in the last section but one.
+Standard-cell power at the TT corner at idle, partial and full load, from the final netlist of
+release 1.0 (commit 9d945e0, the database after the hold ECO) with its SPEF and the activity of
+the bench runs idle, partial and workload on that netlist. The figures come from checks/power.py
+with ``--split`` (``make final-power``, part of ``make signoff``), which adds the split into
+clock tree, registers and logic, the power of the return-bus flops and the power of each macro.
+The method is described in the checks document, section Power.
 
 Windows
 =======
@@ -37,27 +31,27 @@ Windows
    * - full
      - workload
      - 114 to 2854, 2,741 cycles
-     - 323 unaligned masked LMUL-8 stores at full vl, a store offered in every cycle, drn_ready
-       and the return-bus valid high in every cycle
+     - 323 unaligned masked LMUL-8 stores at full vl with random data and masks, a store offered
+       in every cycle, drn_ready and the return-bus valid high in every cycle
 
-Every connected standard-cell pin (199,845) took its activity from the simulation, and every net
-that a standard cell drives had parasitics from the SPEF, except the 923 outputs of tie cells and
-dummy loads.
+Every connected standard-cell pin (208,151) took its activity from the simulation, and every net
+that a standard cell drives had parasitics from the SPEF, except the 1,075 outputs of tie cells
+and dummy loads.
 
 Results
 =======
 
-Netlist and SPEF of route-01, TT::
+Release 1.0, final netlist and SPEF, TT::
 
     load      cells (mW)  share of full load  limit      macros (mW, estimate)  total (mW, estimate)
-    idle           2.649                7.0%  15%                        1.676                 4.325
-    partial       11.326               29.7%  40%                       15.245                26.571
-    full          38.111              100.0%  reference                 51.913                90.024
+    idle           2.589                6.5%  15%                        1.676                 4.265
+    partial       11.621               29.3%  40%                       15.245                26.866
+    full          39.622              100.0%  reference                 51.913                91.535
     POWER PASS
 
-Idle is 7.0% and partial load 29.7% of full load, within the specification's 15% and 40%.
+Idle is 6.5% and partial load 29.3% of full load, within the specification's 15% and 40%.
 
-.. list-table:: Standard-cell power by group (mW)
+.. list-table:: Standard-cell power by group (mW), release 1.0
    :header-rows: 1
 
    * - load
@@ -69,35 +63,35 @@ Idle is 7.0% and partial load 29.7% of full load, within the specification's 15%
      - return-bus flops
      - return-bus flops share
    * - idle
-     - 0.911
-     - 0.928
-     - 0.810
-     - 2.649
-     - 34.4%
-     - 0.760
-     - 28.7%
-   * - partial
-     - 3.750
-     - 4.146
-     - 3.430
-     - 11.326
-     - 33.1%
+     - 0.811
+     - 0.945
+     - 0.833
+     - 2.589
+     - 31.3%
      - 0.777
-     - 6.9%
+     - 30.0%
+   * - partial
+     - 3.631
+     - 4.152
+     - 3.837
+     - 11.621
+     - 31.2%
+     - 0.795
+     - 6.8%
    * - full
-     - 9.299
-     - 14.903
-     - 13.909
-     - 38.111
-     - 24.4%
-     - 2.817
-     - 7.4%
+     - 9.284
+     - 14.932
+     - 15.405
+     - 39.622
+     - 23.4%
+     - 2.882
+     - 7.3%
 
 The groups are those of report_power. The clock tree holds the clock buffers, inverters and clock
 gates, and the internal power of a flop's clock pin counts with the registers. The return-bus
 flops are the 1,202 flops of u_return_bus (two stages of 600 data bits and a valid), and they are
-part of the registers. In idle the clock tree and the return-bus flops together take 63% of
-standard-cell power, and the return-bus flops alone 82% of the register power.
+part of the registers. In idle the clock tree takes 31.3% and the return-bus flops 30.0% of the
+standard-cell power, since the return bus still carries valid beats in 25.6% of the idle cycles.
 
 Macros
 ======
@@ -106,7 +100,7 @@ The macros are left out of the ratios. They are shown at the specification's sta
 the power of their Liberty views under the simulated activity. The Liberty figures rest on the
 typical-only views and are estimates.
 
-.. list-table:: Macro power (mW)
+.. list-table:: Macro power (mW), release 1.0
    :header-rows: 1
 
    * - macro
@@ -202,10 +196,10 @@ typical-only views and are estimates.
 
 In idle every macro shows its leakage alone (0.129 mW), and so do the queue macros at partial
 load, because stores that find the queue empty bypass it. signoff's ir analysis uses the sum of
-both figures: it adds the stated power to each macro's Liberty power. In the whole signoff run of
-route-01 that gave 77.6 mW of macros (48.1 mW Liberty over the whole workload run and 29.5 mW
-stated) and 113.4 mW in all with 35.7 mW of standard cells (runs/signoff.csv), so the IR figures
-carry about 48 mW more macro power than the stated figures alone.
+both figures: it adds the stated power to each macro's Liberty power. In release 1.0's signoff
+run that gave 80.2 mW of macros (50.7 mW Liberty over the whole workload run and 29.5 mW stated)
+and 118.7 mW in all with 38.5 mW of standard cells, so the IR figures carry about 51 mW more
+macro power than the stated figures alone.
 
 Workload masks
 ==============
@@ -253,67 +247,42 @@ few elements) and 44 of the other 3,026 merge into an open line of the store bef
 stores fall in one page. sram_enables.py on the route-01 netlist counts the same 3,026 line
 writes and 2,982 drained lines and passes the workload and idle runs.
 
-Current RTL before routing
-==========================
+Earlier figures
+===============
 
-A development run on the clock-tree database of the run after route-01 (4_cts.odb, RTL of commit
-e614b5c, 65,059 instances), with parasitics estimated from placement instead of SPEF, gave idle
-6.3% and partial load 29.1% of 37.473 mW, with the clock tree at 29.6% and the return-bus flops at
-31.9% of idle. The script fails such a run by design. The figures only indicate that the RTL
-changes since route-01 bring neither ratio near its limit.
-
-Final netlist
-=============
-
-The ECO did not finish, so the figures come from route-02's routed database before the ECO:
-``make -k final-checks VSDB_FINAL=.../base VSDB_FINAL_STAGE=`` ran checks/power.py --split on
-base/6_final.v and base/6_final.spef (TT, the bench's random-mask workload). The script ended
-with POWER FAIL, as it must, since 19 buffers drive nets with no loads and so no parasitics
-(runs/route-02.rst); their power is left out of these figures, and the ECO removes them. The
-figures are therefore estimates until the check passes on the ECO's database. Macros at their
-Liberty power are estimates (typical-only views); the stated power is 2.5 mW a 64x64 and 1.5 mW
-a 32x46, 29.5 mW for the 13 at every load.
+The same check on earlier netlists, with the windows above:
 
 .. list-table::
    :header-rows: 1
 
-   * - load
-     - cells (mW)
-     - share of full load
-     - clock tree (mW)
-     - registers (mW)
-     - logic (mW)
-     - return-bus flops (mW)
-     - macros, Liberty (mW)
-   * - idle (1,480 cycles)
-     - 2.589
-     - 6.5% (limit 15%)
-     - 0.811 (31.3%)
-     - 0.945
-     - 0.832
-     - 0.777 (30.0%)
-     - 1.676
-   * - partial (1,265 cycles)
-     - 11.619
-     - 29.3% (limit 40%)
-     - 3.629
-     - 4.152
-     - 3.837
-     - 0.794
-     - 15.245
-   * - full (2,741 cycles)
-     - 39.597
-     -
-     - 9.259
-     - 14.933
-     - 15.405
-     - 2.881
-     - 51.913
+   * - netlist
+     - idle
+     - partial
+     - full
+     - clock tree, return-bus flops in idle
+   * - route-01 routed (commit 6230490, before the capture observation and the new BIST start)
+     - 2.649 mW, 7.0%
+     - 11.326 mW, 29.7%
+     - 38.111 mW
+     - 34.4%, 28.7%
+   * - route-02 routed, before its ECO (POWER FAIL, since 19 buffers drove nets without
+       parasitics; estimate)
+     - 2.589 mW, 6.5%
+     - 11.619 mW, 29.3%
+     - 39.597 mW
+     - 31.3%, 30.0%
+   * - route-05 final, after the hold ECO
+     - 2.589 mW, 6.5%
+     - 11.621 mW, 29.3%
+     - 39.622 mW
+     - 31.3%, 30.0%
 
-In idle the clock tree takes 31.3% of the cell power and the return-bus flops 30.0%: the return
-bus still carries 25.6% valid cycles in the idle window. signoff's power check on the same
-database read 118.7 mW in all with the stated SRAM power added per instance (its IR figure's
-power).
+Release 1.0 repeats route-05's figures to the last digit: the line-end patch of the ECO's routing
+round (runs/eco-03.rst) adds at most 12 nm of wire to 15 nets. A development run on a clock-tree
+database (4_cts.odb, RTL of commit e614b5c), with parasitics estimated from placement instead of
+SPEF, had given idle 6.3% and partial load 29.1% of 37.473 mW. The script fails such a run by
+design, so it only showed early that the RTL changes since route-01 bring neither ratio near its
+limit.
 
 Failing inputs
 ==============
@@ -329,33 +298,8 @@ netlist holds, when its groups do not add up to the standard-cell power, or when
 other macro instances. The failing inputs of the checks document, section Failing inputs, still
 apply to the rest of the script.
 
-Final database of route-05
-==========================
-
-The same check on the final database of run route-05 (after its hold ECO, RTL of commit e614b5c,
-``make final-power``), whose netlist has the capture observation and the TAP's BIST start with
-reset. The windows are those above (idle 1,480 cycles, partial 1,265, full 2,741), and no cell
-output was left without parasitics::
-
-    load      cells (mW)  share of full load  limit      macros (mW, estimate)  total (mW, estimate)
-    idle           2.589                6.5%  15%                        1.676                 4.265
-    partial       11.621               29.3%  40%                       15.245                26.866
-    full          39.622              100.0%  reference                 51.913                91.535
-
-    load       clock tree    registers        logic        cells   clock tree   return-bus   return-bus      macros,      macros,
-                     (mW)         (mW)         (mW)         (mW)        share   flops (mW)  flops share Liberty (mW)  stated (mW)
-    idle            0.811        0.945        0.833        2.589        31.3%        0.777        30.0%        1.676       29.500
-    partial         3.631        4.152        3.837       11.621        31.2%        0.795         6.8%       15.245       29.500
-    full            9.284       14.932       15.405       39.622        23.4%        2.882         7.3%       51.913       29.500
-    POWER PASS
-
-In idle the clock tree takes 31.3% and the return-bus flops 30.0% of the standard-cell power.
-signoff's ir used 118.7 mW on the same database: the workload's cell power with each macro's
-Liberty power plus the stated SRAM power (2.5 mW per 64x64, 1.5 mW per 32x46).
-
 Not covered
 ===========
 
 The activity comes from a simulation without cell delays, so glitch power is left out. Only the
-typical corner is reported. The detailed tables above are from route-01's netlist; only the
-figures of the last section come from the final database.
+typical corner is reported.

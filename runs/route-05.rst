@@ -234,4 +234,5 @@ Open
 - Detailed routing took 2 h 14 min, over the two hours asked; the guide-tile passes at the end
   ran one worker each. The hot spot of route-04 (the drain's clock gates with their trees' roots)
   is unchanged.
-- Release 1.0 (``make signoff`` from a clean checkout) has not been made.
+- Release 1.0 (``make signoff`` from a clean checkout) had not been made. It was made later from
+  commit 9d945e0 (runs/release-1.0.rst).

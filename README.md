@@ -9,69 +9,60 @@ in doc/interface.rst, and doc/integration.rst has the notes for chip integration
 
 ![routed layout](runs/routed.png)
 
-The final database of run route-05 (after its hold ECO), 158 x 132 um, drawn from its GDS by
-flow/gds_picture.py: the 13 macros in dark blue (ten line macros in two rows against the north and
-south edges, three queue macros in the north-west corner), the area of the placed logic cells in
-grey, and the power grid by its M5 straps as thin red lines (the M8 and M9 straps above them
-cover 92% of the die and would hide the cells). runs/placed.png shows the placement coloured by
-unit.
+The final database of release 1.0 (commit 9d945e0, after its hold ECO), 158 x 132 um, drawn from
+its GDS by flow/gds_picture.py: the 13 macros in dark blue (ten line macros in two rows against
+the north and south edges, three queue macros in the north-west corner), the area of the placed
+logic cells in grey, and the power grid by its M5 straps as thin red lines (the M8 and M9 straps
+above them cover 92% of the die and would hide the cells). runs/placed.png shows the placement
+coloured by unit.
 
 ## Targets
 
-Run route-05 is the flow of commit 20bc1e9 with the ECO of commit 2d58d29, on the RTL of commit
-e614b5c. The figures below come from `signoff run signoff/vsdb.toml --record` on its final
-database, after the hold ECO, and from the own checks on the same database (runs/route-05.rst),
-unless another run is named.
+The figures below come from release 1.0: `make signoff` from a clean checkout of commit 9d945e0
+with an empty build folder, which ran the flow, the hold ECO, the whole signoff run (SIGNOFF
+PASS) and the own checks on the final database (runs/release-1.0.rst). A run named in the last
+column as signoff is that whole signoff run; final-NAME is the own check of that name.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, routed | no negative slack | func +12.4 ps, bist +12.4 ps, shift +737.3 ps; TT and FF met | route-05 final, signoff slack |
-| hold, every mode and corner | no negative slack | met: func +4.4 ps at FF, +18.1 ps at SS; shift +6.1 ps and bist +5.2 ps at FF | route-05 final, signoff slack |
-| slew | 0.32 ns | no pin over, worst 0.318 ns at SS | route-05 final, signoff electrical |
-| clock-pin slew at TT | 60 ps | 43.2 ps | route-05 final, signoff clocks |
-| routing, DRC, LVS | clean | LVS passes; 43 corner spacings (13 on M2, 30 on M3) in signoff routing and 22 in the kit's deck, all from the ECO's routing round, and none once patched (eco-03, routing and drc only); the routed database before the ECO is clean (0 markers after 8 passes, 2 h 14 min on 14 threads) | route-05, eco-03 |
-| equivalence, gate-level bench, crossings | pass | pass | route-05 final, signoff |
-| aligned LMUL-8 store | 8 cycles | 8.00 | signoff bench, route-05 run |
-| unaligned LMUL-8 store | 9 cycles | 9.00 | signoff bench, route-05 run |
-| commit to first drained line | 13 cycles | 12 (12 + r + d with r leading registers masked off, doc/spec.rst, Latency) | signoff bench, route-05 run |
-| cells | about 48,000 | 52,577 synthesized, 61,080 standard cells placed and routed | route-05 final |
-| outline | 1.2:1 at 53% | die 158.112 x 132.300 um, fixed; 54.5% at floorplan, 60.3% routed | route-05 final |
-| scan chains | at most 16, within 10% | 16 chains of 826 to 827 flops, shifted through the final netlist | route-05 final, final-scan-shift |
-| capture observation of the macro inputs | every input observed | 1,594 of 1,594 pins that are not tied, capture simulation passes on the final netlist | route-05 final, final-capture |
-| control outputs after reset, BIST through the TAP | never unknown | none unknown, BIST done without fail (Icarus) | check-four-state, route-05 run |
-| flops behind a clock gate | at least 92% | 98.90% (13,080 of 13,225) | route-05 final |
-| SLVT cells | at most 35% | 0.77% (469 of 61,080) | route-05 final |
-| clock skew and insertion, core_clk | 100 ps, macros by the register mean | 97.0 ps at SS; latest macro clock pin 11.3 ps before the register mean (u_data0 read clock); AXI registers 17.4 ps before the mean | route-05 final, final-clock-skew |
-| idle power | at most 15% of full load | 2.589 mW, 6.5% (estimate) | route-05 final, final-power |
+| setup at SS, routed | no negative slack | func +12.4 ps, bist +12.4 ps, shift +737.3 ps; TT and FF met | release-1.0, signoff slack |
+| hold, every mode and corner | no negative slack | met: func +4.4 ps at FF, +18.1 ps at SS; shift +6.1 ps and bist +5.2 ps at FF | release-1.0, signoff slack |
+| slew | 0.32 ns | no pin over, worst 0.318 ns at SS | release-1.0, signoff electrical |
+| clock-pin slew at TT | 60 ps | 43.2 ps | release-1.0, signoff clocks |
+| routing, DRC, LVS | clean | 0 routing violations, 0 opens, 0 shorts; no deck rule beyond a stock block's; LVS passes | release-1.0, signoff routing, drc, lvs |
+| equivalence, gate-level bench, crossings | pass | pass | release-1.0, signoff |
+| aligned LMUL-8 store | 8 cycles | 8.00 | release-1.0, signoff bench |
+| unaligned LMUL-8 store | 9 cycles | 9.00 | release-1.0, signoff bench |
+| commit to first drained line | 13 cycles | 12 (12 + r + d with r leading registers masked off, doc/spec.rst, Latency) | release-1.0, signoff bench |
+| cells | about 48,000 | 52,577 synthesized, 61,080 standard cells placed and routed | release-1.0, final-counts |
+| outline | 1.2:1 at 53% | die 158.112 x 132.300 um, fixed; 54.5% at floorplan, 60.3% routed | release-1.0 |
+| scan chains | at most 16, within 10% | 16 chains of 826 to 827 flops, shifted through the final netlist | release-1.0, final-scan-shift |
+| capture observation of the macro inputs | every input observed | 1,594 of 1,594 pins that are not tied, capture simulation passes on the final netlist | release-1.0, final-capture |
+| control outputs after reset, BIST through the TAP | never unknown | none unknown, BIST done without fail (Icarus) | release-1.0, check-four-state |
+| flops behind a clock gate | at least 92% | 98.90% (13,080 of 13,225) | release-1.0, final-counts |
+| SLVT cells | at most 35% | 0.77% (469 of 61,080) | release-1.0, final-counts |
+| clock skew and insertion, core_clk | 100 ps, macros by the register mean | 97.0 ps at SS; latest macro clock pin 11.3 ps before the register mean (u_data0 read clock); AXI registers 17.4 ps before the mean | release-1.0, final-clock-skew |
+| idle power | at most 15% of full load | 2.589 mW, 6.5% (estimate) | release-1.0, final-power |
 | partial-load power | at most 40% of full load | 11.621 mW, 29.3% (estimate) | as above |
 | full-load power | reference | 39.622 mW of standard cells, 51.9 mW of macros at their Liberty power (estimate) | as above |
-| SRAM enables | none in idle, line macros only when written or read | no violation | route-05 final, final-sram-enables |
-| static IR drop at full load | 2.4% a rail | VDD 1.69%, VSS 2.27% at 118.7 mW (estimate) | route-05 final, signoff ir |
-| BIST through the TAP | passes on the final netlist | passes on the final netlist (0002), fails as it must with a stuck read bit (0102) | route-05 final, final-bist |
-| coverage | 90% of lines and branches | 100% and 99.47% | signoff coverage, route-05 run |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, route-05 run |
+| SRAM enables | none in idle, line macros only when written or read | no violation in any bench run | release-1.0, final-sram-enables |
+| static IR drop at full load | 2.4% a rail | VDD 1.69%, VSS 2.27% at 118.7 mW (estimate) | release-1.0, signoff ir |
+| BIST through the TAP | passes on the final netlist | passes on the final netlist (0002), fails as it must with a stuck read bit (0102) | release-1.0, final-bist |
+| coverage | 90% of lines and branches | 100% and 99.47% | release-1.0, signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | release-1.0, signoff mutants |
 
 Macro timing and power rest on the kit's typical-only SRAM views (timing with a 10% derate), so
 every path through a macro, the macro power and the IR figures are estimates.
 
 ## Status
 
-The design is not signed off yet. signoff's whole run on route-05's final database passed every
-check but routing and drc, which failed on 43 corner spacings on M2 and M3 between the wires
-that the hold ECO's routing round made and the wires it held (runs/route-05.rst). The routing
-round now finds those line ends with the router's own checker and extends them along their
-tracks (flow/eco_patch.tcl), and on route-05's database so patched signoff's routing and drc
-pass (runs/eco-03.rst). signoff/pending lists no open item. The whole run on a database built
-with the patch is the release run below.
-
-## Release
-
-Release 1.0 has not been made. Its first run, `make signoff` from a clean clone of commit
-d992665, repeated route-05's router passes marker for marker and was then killed by the kernel's
-out-of-memory killer in the seventh pass of detailed routing, because other runs shared the
-machine (runs/release-1.0.rst). `signoff run --release` on route-05's final database ends
-SIGNOFF FAIL on routing and drc alone, the open rows of signoff/pending. Release 1.0 will be the
-commit from which a whole `make signoff` completes, with this section naming it.
+The design is signed off. In release 1.0, `make signoff` from a clean checkout of commit 9d945e0
+ended with SIGNOFF PASS on the final database (28 checks passed; lock, frozen, antenna, rebuilt,
+levels and faults not applicable), and every own check passed on the same database: four-state,
+scan shift, counts, clock skew, power, SRAM enables, capture, BIST through the TAP and the
+observation loads. The hand-off views were built and read back (HANDOFF PASS).
+signoff/pending lists no open item. The lock check found no locked copy of the limits beside the
+clone and compared nothing there. CI runs it on every landing.
 
 Known weaknesses:
 
@@ -88,20 +79,29 @@ Known weaknesses:
   setup into them over ten core periods (capture is clocked one shift period after the last shift
   edge), and checks/observe_loads.py proves on the final netlist that only scan inputs and one
   scan_out port read them.
-- Detailed routing takes longer than the two hours asked: 2 h 14 min on 14 threads for route-05,
-  the router's whole schedule in one stage. Its last three passes (29 min) each ran one worker on
+- Detailed routing takes longer than the two hours asked: 2 h 25 min on 14 threads in release 1.0
+  (2 h 14 min in route-05, with the same marker counts in every pass), the router's whole
+  schedule in one stage. Its last three passes (30 min in release 1.0) each ran one worker on
   one thread. The slowest workers lie in the east half of the middle band, where the drain's
   per-entry clock gates stand together with the roots of their gated clocks' trees (44 gates and
   37 BUFx12 in 8 x 8 um); the band is 70 to 90% full per 10 um square (runs/route-03.rst,
   runs/route-04.rst).
 - The ECO's routing round counts no corner spacing against held wires, so its line ends are
-  patched in the block afterwards (runs/eco-03.rst). A marker of another kind between new and
-  held wires would only be seen by signoff.
+  patched in the block afterwards (runs/eco-03.rst; 43 line ends of 15 nets in release 1.0). A
+  marker of another kind between new and held wires would only be seen by signoff.
 - In a shift-mode session OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1, so the flow's own shift timing gives axi_clk no latency; only signoff times the AXI
   branch in shift.
 
 The design is flat, so no flat-timing script across levels is needed.
+
+## Release
+
+Release 1.0 is commit 9d945e0. `make signoff` from a clean clone of it with an empty build folder
+took 4 h 27 min on this machine alone and ended with status 0 and SIGNOFF PASS, and `signoff run
+signoff/vsdb.toml --release` on its final database also ended with SIGNOFF PASS, with no open
+item (runs/release-1.0.rst). That run built and read back every hand-off view, which `make
+handoff` rebuilds from the final database.
 
 ## Running
 
@@ -114,7 +114,7 @@ The design is flat, so no flat-timing script across levels is needed.
 | `make cts`, `make grt`, `make route_a`, `make route`, `make finish` | the clock tree, global route with the ECO's repair rounds, detailed routing (the router's whole schedule, then fill; a route_a that ends with markers is repaired net by net in a session of its own), and the final report, extraction and GDS |
 | `make stage_timing STAGE=5_1_grt CORNER=FF` | timing of a stage's database at one corner, in a session of its own |
 | `make eco_repair`, `make eco_route`, `make eco` | the hold ECO on the routed database: the FF and SS repair rounds, one corner a session (the `grt` stage runs the same rounds on global-route parasitics before detailed routing); the routing round, which routes the changed nets in a scratch block with every other net held, with the held nets that touch a changed cell or that its markers name, and then extends the new line ends that the router's checker finds at a corner spacing to a held wire (VSDB_ECO_ROUTE_FULL=1 routes the whole block again); fill, final report and GDS. Its database is the final one |
-| `make signoff` | the flow to GDS and the ECO, the whole signoff run, every own check and the hand-off views on the final database (about four hours on this machine alone; detailed routing holds up to 22 GB) |
+| `make signoff` | the flow to GDS and the ECO, the whole signoff run, every own check and the hand-off views on the final database (4 h 27 min in release 1.0 on this machine alone; detailed routing holds up to 22 GB) |
 | `signoff run signoff/vsdb.toml -D final=base` | the whole signoff run on the routed database before the ECO |
 | `make -k final-checks VSDB_FINAL=$PWD/build/flow/results/asap7/vsdb/base VSDB_FINAL_STAGE=` | the own checks on that database, without running the ECO |
 | `make final-checks` | the own checks on the final database: four-state, scan shift, gating and SLVT shares, clock skew, power with its split, SRAM enables, capture, BIST through the TAP |
