@@ -1,10 +1,6 @@
 # clock tree
 # BUFx12 halves BUFx24's input load on the leaf nets, which the idle power budget carries.
 export PRE_CTS_TCL = $(VSDB_FLOW)/cts_pre.tcl
-# register-group gates copied by region of their registers (cts_pre.tcl)
-export VSDB_GATE_SPAN = 30
-export VSDB_GATE_MIN_SINKS = 8
-export VSDB_GATE_MAX_SINKS = 64
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # timing repair
