@@ -247,6 +247,31 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - 52,577 synthesized, 61,080 standard cells
 
+   * - route-06
+     - flow of commit e65ddb6 (register-group gates copied by region, 15 routing threads) on
+       release 1.0's placement
+     - clock tree, global route with the ECO's rounds, two passes of detailed routing, then
+       stopped; reverted in af89197
+     - +26.1 at SS after the global-route rounds (estimate)
+     - 0 after the rounds (estimate)
+     - +5.7 at SS, +9.4 at FF after the rounds (estimate)
+     - 0
+     - 4,524 router markers after two passes (release 1.0: 3,512)
+     - 20,296
+     - 205 gate copies added; not counted further
+
+   * - route-06 trials
+     - release 1.0's global-route database, router on 15 threads, the flow's routing hooks, and
+       in the second trial the tree rule off the roots below register-group gates
+     - two passes of detailed routing each; a third trial ran the whole schedule without the rule
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 3,512 and 2,539 router markers after two passes
+     - 20,296
+     - as release 1.0
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -270,3 +295,5 @@ Records:
   two earlier attempts that did not finish
 - ``eco-03.rst``: the corner spacings of the ECO's routing round found by the router's checker and
   patched
+- ``route-06.rst``: gate copies by region (no gain, reverted), and the tree rule on the gated
+  trees' roots found to set the router's slowest workers

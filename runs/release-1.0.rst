@@ -68,7 +68,8 @@ these wall times (14 threads)::
     [INFO DRT-0199]   Number of violations = 0.       elapsed time = 00:06:29
     Elapsed time: 2:25:13[h:]min:sec. CPU time: user 69366.93 sys 676.17 (803%). Peak memory: 21935388KB.
 
-Detailed routing took 11 minutes longer than in route-05 (2 h 14 min) for the same passes. The
+Detailed routing took 11 minutes longer than in route-05 (2 h 14 min) for the same passes
+(runs/route-06.rst locates the slowest workers and what makes them slow). The
 global-route rounds and the ECO gave route-05's figures, and the ECO's routing round gave those
 of runs/eco-03.rst::
 

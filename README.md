@@ -82,10 +82,13 @@ Known weaknesses:
 - Detailed routing takes longer than the two hours asked: 2 h 25 min on 14 threads in release 1.0
   (2 h 14 min in route-05, with the same marker counts in every pass), the router's whole
   schedule in one stage. Its last three passes (30 min in release 1.0) each ran one worker on
-  one thread. The slowest workers lie in the east half of the middle band, where the drain's
-  per-entry clock gates stand together with the roots of their gated clocks' trees (44 gates and
-  37 BUFx12 in 8 x 8 um); the band is 70 to 90% full per 10 um square (runs/route-03.rst,
-  runs/route-04.rst).
+  one thread. The slowest workers lie where the drain FIFO's 64 entry gates stand with the roots
+  of their trees, whose root nets carry the tree builder's double-spacing rule. On release 1.0's
+  global route, with that rule taken off the 115 root nets below register-group gates, the
+  router's first two passes took 21 min in place of 46 min on 15 threads, with fewer markers
+  (runs/route-06.rst). The flow does not yet do this: it needs the change in the clock-tree
+  stage and a whole run with signoff, which has not been made. Copying the gates by region of
+  their flops (route-06) did not shorten the passes and was reverted.
 - The ECO's routing round counts no corner spacing against held wires, so its line ends are
   patched in the block afterwards (runs/eco-03.rst; 43 line ends of 15 nets in release 1.0). A
   marker of another kind between new and held wires would only be seen by signoff.
