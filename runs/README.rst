@@ -268,7 +268,8 @@ core area. Runs that decided something have a record beside this file.
      - not timed
      - not timed
      - 0
-     - 3,512 and 2,539 router markers after two passes
+     - 3,512 and 2,539 router markers after two passes; 0 after the whole schedule without the
+       rule (43 min)
      - 20,296
      - as release 1.0
 

@@ -3,8 +3,9 @@ route-06
 ========
 
 A try at the detailed-routing time of release 1.0 (2 h 25 min on 14 threads, against about two
-hours asked), and two trials of the router's first passes on release 1.0's global-route database
-that locate where the time goes. None of it changed the design: the flow of route-06 was
+hours asked), and three trials of the router on release 1.0's global-route database that locate
+where the time goes and show that detailed routing takes 43 min without the tree rule on the
+gated trees' roots. None of it changed the design: the flow of route-06 was
 reverted, and the flow of the repository is release 1.0's. Nothing here was timed by signoff.
 
 route-06: register-group gates copied by region
@@ -160,7 +161,25 @@ trees' root nets, each about 100 um long and all starting in the same few square
 what made those workers slow, more than the number of cells or pins in them. The rule stays on
 the core tree's trunks, which carry the clock to every gate.
 
-WHOLE-TRIAL
+A third trial ran the router's whole schedule the same way (``DETAILED_ROUTE_END_ITERATION``
+64, the flow's setting), on 15 threads with nothing else running, and ended with no marker::
+
+    pin access  cpu time = 00:20:55, elapsed time = 00:02:16
+    pass 0      Number of violations = 19488.   elapsed time = 00:08:13
+    pass 1      Number of violations = 2539.    elapsed time = 00:12:44
+    pass 2      Number of violations = 1866.    elapsed time = 00:10:09
+    pass 3      Number of violations = 24.      elapsed time = 00:06:22
+    pass 4 to 6 (guide tiles)  4, 3, 3         elapsed time = 00:00:23, 00:00:14, 00:00:14
+    last pass   Number of violations = 0.       elapsed time = 00:01:47
+    [INFO DRT-0267] cpu time = 06:07:58, elapsed time = 00:40:10, peak = 21552.71 (MB)
+    Elapsed time: 43:12.93
+
+Detailed routing took 43 min against release 1.0's 2 h 25 min, with 581,034 um of wire and
+673,618 vias (release 1.0: 582,428 um and 685,873 after its passes). The guide-tile passes,
+which took 30 min on one thread in release 1.0, took under a minute, because pass 3 left 24
+markers in place of 157 and none of them in the FIFO's squares. The routed database of this
+trial had no fill, extraction, ECO or signoff run, so nothing is known yet of its timing, clock
+slew or DRC.
 
 Next
 ====

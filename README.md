@@ -85,8 +85,8 @@ Known weaknesses:
   one thread. The slowest workers lie where the drain FIFO's 64 entry gates stand with the roots
   of their trees, whose root nets carry the tree builder's double-spacing rule. On release 1.0's
   global route, with that rule taken off the 115 root nets below register-group gates, the
-  router's first two passes took 21 min in place of 46 min on 15 threads, with fewer markers
-  (runs/route-06.rst). The flow does not yet do this: it needs the change in the clock-tree
+  router's first two passes took 21 min in place of 46 min on 15 threads, with fewer markers,
+  and its whole schedule 43 min to no marker (runs/route-06.rst). The flow does not yet do this: it needs the change in the clock-tree
   stage and a whole run with signoff, which has not been made. Copying the gates by region of
   their flops (route-06) did not shorten the passes and was reverted.
 - The ECO's routing round counts no corner spacing against held wires, so its line ends are
