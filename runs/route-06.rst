@@ -178,8 +178,20 @@ Detailed routing took 43 min against release 1.0's 2 h 25 min, with 581,034 um o
 673,618 vias (release 1.0: 582,428 um and 685,873 after its passes). The guide-tile passes,
 which took 30 min on one thread in release 1.0, took under a minute, because pass 3 left 24
 markers in place of 157 and none of them in the FIFO's squares. The routed database of this
-trial had no fill, extraction, ECO or signoff run, so nothing is known yet of its timing, clock
-slew or DRC.
+trial was filled and extracted by the flow's own stages (ORFS ``do-5_3_fillcell do-5_route
+do-finish`` as its flow variant), and ``signoff run -D final=trialndr2 --only slack,electrical``
+judged it without the ECO::
+
+    FAIL  electrical   13 of 19 items passed, 187 s
+            fail slew/func/SS: 6 pins over; worst _78574_/A3 0.3244 ns (at most 0.32), _73349_/B 0.3243 ns (at most 0.32)
+            fail slew/func/FF: 12 pins over; worst _65722_/A2 0.3255 ns (at most 0.32), _65679_/A2 0.3254 ns (at most 0.32)
+    FAIL  slack        49 of 51 items passed, 188 s
+            fail setup/func/SS: -0.006741 ns (at least 0), u_drain.head_select[29]$_SDFFE_PN0P_/QN to u_line_store.u_data3.u_macro/raddr_in[4]; 2 of 28063 endpoints miss, by 0.01295 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.006741 hold_slack_ns=0.002408
+
+That is the state of release 1.0's routed database before its ECO (route-05: setup -7.8 ps on
+the same path, hold -1.1 ps, 2 slew pins at SS), which the ECO's rounds then closed. The ECO,
+clocks, IR, DRC, LVS and the own checks were not run on it.
 
 Next
 ====
