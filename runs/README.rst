@@ -263,10 +263,11 @@ core area. Runs that decided something have a record beside this file.
    * - route-06 trials
      - release 1.0's global-route database, router on 15 threads, the flow's routing hooks, and
        in the second trial the tree rule off the roots below register-group gates
-     - two passes of detailed routing each; a third trial ran the whole schedule without the rule
-     - not timed
-     - not timed
-     - not timed
+     - two passes of detailed routing each; a third trial ran the whole schedule without the rule,
+       fill and the final report, then signoff's slack and electrical without the ECO
+     - -6.7 func at SS, third trial before any ECO (signoff)
+     - not recorded
+     - +2.4, third trial before any ECO (signoff)
      - 0
      - 3,512 and 2,539 router markers after two passes; 0 after the whole schedule without the
        rule (43 min)
