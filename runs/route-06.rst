@@ -199,6 +199,5 @@ Next
 Taking the rule off the gated trees' roots belongs in the clock-tree stage, so that global
 route, timing repair and the ECO all see the wires as they will be routed, with a whole run
 after it: signoff's clock slew, skew and slack and the own clock-skew check judge the trees
-without the rule, and the 15 threads go in with it. That run was not made here, because the
-flow from the clock tree to the hand-off views takes longer than what was left of the working
-session; release 1.0's flow and figures stand.
+without the rule, and the 15 threads go in with it. That run has not been made, so release
+1.0's flow and figures stand.
