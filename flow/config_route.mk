@@ -1,7 +1,7 @@
 # detailed route
-# It runs alone and takes most of the flow's time, so it gets more threads than the other stages,
+# It runs alone and takes most of the flow's time, so it gets 15 threads,
 # always this many, since its result depends on the count.
-export VSDB_ROUTE_CORES = 14
+export VSDB_ROUTE_CORES = 15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(VSDB_FLOW)/grt_pre.tcl
