@@ -869,6 +869,14 @@ The macro clock pins are balanced against the registers that drive them so
 that the macros' 50 ps input hold is met by clock arrival, to avoid hold buffers
 on about 1,700 macro inputs.
 
+The tree builder gives the root net of every tree double spacing. The trunks
+keep this rule. The 115 root nets below the register-group gates lose it before
+detailed routing (flow/drt_pre.tcl), because the drain FIFO is built bit by bit
+and its 64 entry gates put many such nets into a small area (27 in one 4 x 4 um
+box), where the rule made the router's slowest workers. On the same
+global-route database the router's whole schedule then took 43 min instead of
+2 h 25 min (run route-06 in runs/).
+
 Skew and insertion delay
 ------------------------
 
