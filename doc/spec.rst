@@ -877,6 +877,15 @@ box), where the rule made the router's slowest workers. On the same
 global-route database the router's whole schedule then took 43 min instead of
 2 h 25 min (run route-06 in runs/).
 
+Without the rule these roots couple more to their neighbours, which shows only
+in the extracted block. The hold ECO therefore starts with a skew round on the
+routed block at SS (flow/eco_skew.tcl). A root net that carries a core_clk
+register more than 95 ps after the earliest one, and whose last load arrives
+at least 20 ps after its buffer's output, is split. The later half of its loads
+moves to a second buffer beside the first, on the same gate, and the new nets
+are routed before the hold rounds. Roots with less wire delay are left alone,
+because the second buffer loads the gate (ICGx1) and makes such a tree later.
+
 Skew and insertion delay
 ------------------------
 
