@@ -274,6 +274,19 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - as release 1.0
 
+   * - route-07
+     - flow of commit 2b96062 (tree rule off the 115 gated roots, 15 routing threads) from release
+       1.0's clock tree; ECO skew round of 89976b1 tried after it
+     - signoff run and the own checks on the final database; the ECO tried again with the skew
+       round, build lost before its end
+     - +7.6 func and bist at SS (signoff)
+     - 0
+     - +5.0 at FF, met in every mode and corner; own clock-skew check 103.9 ps against 100
+     - 0
+     - 0 (signoff routing and drc); detailed routing 43 min on 15 threads
+     - 20,296
+     - as release 1.0
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -299,3 +312,5 @@ Records:
   patched
 - ``route-06.rst``: gate copies by region (no gain, reverted), and the tree rule on the gated
   trees' roots found to set the router's slowest workers
+- ``route-07.rst``: the tree rule off the gated roots in the flow, detailed routing in 43 min,
+  the clock skew that it cost, and the ECO's skew round
