@@ -12,10 +12,10 @@ the south edge, and its JTAG and scan ports are on the north edge. The die is
 and it is fixed at the RTL freeze.
 
 Figures below name the run that produced them. Pin spans, latencies, power, IR
-drop, the chains and the model table are from release 1.0 (commit 9d945e0),
-whose ``make signoff`` rebuilt the block from a clean checkout, ended with
+drop, the chains and the model table are from release 1.1 (commit 48dd918),
+whose ``make signoff`` rebuilt the block from an empty build folder, ended with
 SIGNOFF PASS on the final database after the hold ECO, and built and read back
-every view into build/handoff (runs/release-1.0.rst).
+every view into build/handoff (runs/release-1.1.rst).
 
 
 Outline and pins
@@ -23,7 +23,7 @@ Outline and pins
 
 Every signal pin lies on the die edge, with x measured from the west die edge
 and y from the south die edge. The abstract LEF gives the exact position of each
-pin. The spans below are those of release 1.0:
+pin. The spans below are those of release 1.1:
 
 =====  ========  =====  ======  ==============================================
 edge   length    pins   layers  interfaces and span
@@ -75,20 +75,20 @@ Power
 
 Power is computed at TT from the testbench's activity on the final netlist with
 the extracted parasitics. The loads are defined in the vsdb specification,
-section Power. Standard-cell power of release 1.0's final database
+section Power. Standard-cell power of release 1.1's final database
 (checks/power.py --split, runs/power.rst; estimates, since the macro views
 are typical only):
 
 =======  ===========  ================  ========
 load     cells        share of full     limit
 =======  ===========  ================  ========
-full     39.622 mW    100%              reference
-partial  11.621 mW    29.3%             40%
+full     39.615 mW    100%              reference
+partial  11.616 mW    29.3%             40%
 idle     2.589 mW     6.5%              15%
 =======  ===========  ================  ========
 
 The macros add 51.9 mW at full load at their Liberty power (estimate,
-release 1.0), from the kit's typical-only views; at the stated SRAM power they
+release 1.1), from the kit's typical-only views; at the stated SRAM power they
 add 29.5 mW at every load. jtag_tck is stopped in the idle load.
 
 
@@ -101,7 +101,7 @@ hierarchy the drops of the levels add, so the chip's IR limit is shared between
 the levels, and the package and chip grid up to the bumps must fit in what the
 chip allows beyond the block's share.
 
-Sign-off of release 1.0's final database computed the drop at 118.7 mW, its
+Sign-off of release 1.1's final database computed the drop at 118.7 mW, its
 power figure at TT from the bench's activity. Of that, 80.2 mW is in the
 macros, which is their Liberty power with the 2.5 mW per 64x64 and 1.5 mW per
 32x46 of the IR budget added to each:
@@ -113,7 +113,7 @@ VSS   15.9 mV     2.27% (estimate)  2.4%
 VDD   11.8 mV     1.69% (estimate)  2.4%
 ====  ==========  ================  =====
 
-Both rails meet the limit in release 1.0 (route-01, with the earlier grid:
+Both rails meet the limit in release 1.1 (route-01, with the earlier grid:
 VSS 2.90%, VDD 2.57%). The figures are estimates, because the macro views are
 typical only.
 
@@ -158,14 +158,14 @@ jtag_tck may be stopped in functional operation.
 The port budgets count from the mean arrival of the clock at the block's
 registers, and the chip's clock tree must be balanced to it. The hand-off
 constraints carry that arrival as the latency from the clock port to the
-register nearest the mean, early and late, measured on release 1.0 in func:
+register nearest the mean, early and late, measured on release 1.1 in func:
 
 ==========  ==================  ==================  ==================
 clock       SS                  TT                  FF
 ==========  ==================  ==================  ==================
-core_clk    378.8 to 433.9 ps   281.0 to 325.0 ps   226.6 to 262.3 ps
-axi_clk     367.5 to 419.9 ps   275.1 to 313.6 ps   222.8 to 253.2 ps
-jtag_tck    115.8 to 132.4 ps   87.9 to 100.4 ps    71.6 to 81.7 ps
+core_clk    381.2 to 436.9 ps   282.7 to 326.8 ps   228.4 to 262.8 ps
+axi_clk     367.2 to 419.6 ps   274.8 to 313.2 ps   222.5 to 252.9 ps
+jtag_tck    115.7 to 132.4 ps   87.9 to 100.4 ps    71.6 to 81.6 ps
 ==========  ==================  ==================  ==================
 
 axi_clk is counted from port core_clk through the AXI gate.
@@ -321,7 +321,7 @@ Scan
 ----
 
 Every flop is on one of 16 scan chains, chain ``k`` from scan_in[k] to
-scan_out[k]. In release 1.0 the chains hold 826 to 827 flops, 13,225 in all,
+scan_out[k]. In release 1.1 the chains hold 826 to 827 flops, 13,225 in all,
 and take about 8.3 us to load at 100 MHz. The tester must drive core_clk and
 jtag_tck in phase in shift, because the chains cross between the clocks
 synchronously. The chains take the axi_clk flops first, then the jtag_tck flops
@@ -489,28 +489,28 @@ The check times each model against the flat netlist with its SPEF and the same
 constraints, port by port, with 10 fF on the outputs, and again with 25 fF,
 which tests the tables between the loads they were fitted at. The worst slack
 of each interface and the largest difference at any of its ports, in release
-1.0:
+1.1:
 
 ================  =====  =========  =========  =======  =======
 interface         ports  setup, SS  hold, FF   10 fF    25 fF
 ================  =====  =========  =========  =======  =======
-commit in           137       76.3       15.5     0.00
-commit out            2      212.8       97.9     0.00     0.27
-VRF request out       8      376.0       68.5     0.00     0.25
-VRF data in         576      250.7       13.4     0.00
-freelist out         73      175.6       60.8     0.00     1.05
-drain out           691      334.3       51.2     0.00     1.12
-drn_ready in          1       85.2        8.8     0.00
-AXI in               38      741.3       -3.8     0.00
+commit in           137       71.5       14.0     0.00
+commit out            2      214.7       96.9     0.00     0.24
+VRF request out       8      375.2       67.2     0.00     0.25
+VRF data in         576      249.5       14.3     0.00
+freelist out         73      176.1       61.5     0.00     1.03
+drain out           691      337.8       49.6     0.00     1.12
+drn_ready in          1       79.7       12.0     0.00
+AXI in               38      742.5       -3.8     0.00
 AXI out              31      984.4       50.5     0.00     0.99
-axi_aclken in         1      287.6       84.1     0.00
-return bus in       601       81.6       12.2     0.00
-return bus out      601      231.9       59.3     0.00     0.82
-core_rst_n in         1      135.5        3.6     0.00
-JTAG in               3    11785.9        9.2     0.00
+axi_aclken in         1      284.1       86.2     0.00
+return bus in       601       77.2       12.5     0.00
+return bus out      601      231.2       57.7     0.00     0.82
+core_rst_n in         1      130.5        5.2     0.00
+JTAG in               3    11786.2        9.0     0.00
 JTAG out              1     1733.1    10087.3     0.00     0.03
-scan in              16      255.3        4.9     0.00
-scan out             16      293.3       64.6     0.00     1.06
+scan in              16      258.6        5.2     0.00
+scan out             16      290.5       63.8     0.00     1.06
 ================  =====  =========  =========  =======  =======
 
 The slacks are in ps and the same in both views at 10 fF. The last two columns
@@ -521,7 +521,7 @@ constraints, which leave out the input driver's delay. The chip's driver and
 wire into each AXI input must therefore add at least 3.8 ps at FF to the
 minimum budget. The BUFx4_ASAP7_75t_L driver that the block's own constraints
 assume does, and with it the block meets hold at every input (sign-off of
-release 1.0, +4.4 ps worst at FF).
+release 1.1, +4.8 ps worst at FF in func).
 
 Limits
 ------
@@ -549,8 +549,8 @@ Known weaknesses
   register and the reset term of the drain clock gate's enable. No port shows
   them.
 * The hold ECO's routing round counts no corner spacing against the wires it
-  holds, so the new line ends are patched in the block afterwards (43 line
-  ends of 15 nets in release 1.0). A marker of another kind between new and
+  holds, so the new line ends are patched in the block afterwards (23 line
+  ends of 12 nets in release 1.1). A marker of another kind between new and
   held wires would be seen only by sign-off's routing and DRC checks.
 * The capture observation flops load in bist as well, where nothing reads
   them, so bist.sdc times setup into them over ten core periods; a chip that

@@ -287,6 +287,19 @@ core area. Runs that decided something have a record beside this file.
      - 20,296
      - as release 1.0
 
+   * - release-1.1
+     - commit 48dd918 (tree rule off the gated roots, 15 routing threads, the ECO's skew round),
+       empty build folder
+     - signoff run (SIGNOFF PASS), the own checks and the hand-off views on the final database;
+       detailed routing 1 h 39 min on 15 threads on a machine half as fast
+     - +7.7 func and bist at SS (signoff)
+     - 0
+     - +4.0 at FF, met in every mode and corner; own clock-skew check 95.1 ps
+     - 0
+     - 0 (signoff routing and drc)
+     - 20,296
+     - 52,577 synthesized, 61,067 standard cells
+
 Records:
 
 - ``place-01.rst``: grid and IR estimate sized on the stub
@@ -314,3 +327,5 @@ Records:
   trees' roots found to set the router's slowest workers
 - ``route-07.rst``: the tree rule off the gated roots in the flow, detailed routing in 43 min,
   the clock skew that it cost, and the ECO's skew round
+- ``release-1.1.rst``: the release run of commit 48dd918, SIGNOFF PASS with the skew round in the
+  ECO, and stage times on a slower machine
