@@ -238,6 +238,20 @@ The hand-off views
 The integration notes take their pin spans, latencies and model table from this output
 (``flow/integration_tables.py``).
 
+The release bars
+================
+
+``signoff run signoff/vsdb.toml --release -j 8 --out build/signoff-release`` on the same final
+database started at 21:45, beside the rest of the run, and ended at 23:03 after 1 h 18 min::
+
+    PASS  routing      6 of 6 items passed, 1058 s
+    PASS  drc          3 of 3 items passed, 1402 s
+    PASS  clocks       33 of 33 items passed, 4620 s
+    SIGNOFF PASS vsdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report.json gives the verdict PASS under the release bars, with no check left unrun and no
+open item, since signoff/pending is empty.
+
 Not run
 =======
 

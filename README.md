@@ -98,7 +98,9 @@ Release 1.1 is commit 48dd918. `make signoff` on a checkout of it with no local 
 empty build folder ran the flow and the ECO in 3 h 30 min, and its signoff run, own checks and
 hand-off views then ran side by side for 1 h 9 min, on a machine about half as fast as release
 1.0's. Detailed routing took 1 h 39 min on 15 threads there (43 min on the earlier machine,
-runs/route-07.rst). The signoff run gave SIGNOFF PASS (runs/release-1.1.rst). `make handoff` rebuilds every hand-off view from the final database.
+runs/route-07.rst). The signoff run gave SIGNOFF PASS, and `signoff run signoff/vsdb.toml
+--release` on the same final database also gave SIGNOFF PASS, with no open item
+(runs/release-1.1.rst). `make handoff` rebuilds every hand-off view from the final database.
 
 Release 1.0 is commit 9d945e0, whose `make signoff` from a clean clone took 4 h 27 min and ended
 with SIGNOFF PASS (runs/release-1.0.rst). Detailed routing took 2 h 25 min on 14 threads there.
