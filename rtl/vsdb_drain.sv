@@ -258,8 +258,9 @@ module vsdb_drain
 
   // status
   // drain_active covers held lines only, since every push arrives while the pipeline clock gate is
-  // enabled
+  // enabled. out_valid keeps the drain gate open after power-up, where it can start high with
+  // every other term low, so that the first reset edge clears drn_valid.
   assign drain_empty = ~push_a_valid_q & ~push_b_valid_q & ~fifo_nonempty & (occupancy == '0);
-  assign drain_active = ~rst_n | ~drain_empty;
+  assign drain_active = ~rst_n | ~drain_empty | out_valid;
 
 endmodule

@@ -238,8 +238,9 @@ module vsdb_sequencer
     end
   end
 
+  // only the first next-page beat behind a store sets its page, later ones are dropped
   always_ff @(posedge clk) begin
-    if (page_take && store_active) begin
+    if (page_take && store_active && !store_page_valid) begin
       store_next_page <= head.addr[ADDR_W-1:12];
     end
   end
@@ -413,7 +414,8 @@ module vsdb_sequencer
   assign later = (store_count[STORE_COUNT_W-1:1] != '0) | store_new;
 
   // block status
-  assign active = store_active | (|stage_valid) | fl_valid;
+  // the port flops hold the gate open, so that the first reset edge after power-up clears them
+  assign active = store_active | (|stage_valid) | fl_valid | vq_beat.read;
   assign empty_next = queue_empty & ~active & window_empty & drain_empty;
 
   always_ff @(posedge free_clk) begin
