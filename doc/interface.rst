@@ -151,11 +151,12 @@ next-page   0          1              cmt_addr[55:12]
 fence       1          0              none
 ==========  =========  =============  ============================================
 
-Every beat takes one entry of the 32-entry commit queue. cmt_ready comes from a
-flop with one entry of margin. It is high in cycle ``t + 1`` when the entries in
-the queue, plus one for a new beat in the input register and one for a beat
-accepted in cycle ``t``, come to at most 31, so it can be low while one entry is
-still free.
+Every beat takes one entry of the 32-entry commit queue. A beat counts as an
+entry from its cycle in the input register until it moves to the queue's output
+register, or until the sequencer takes it from the input register. cmt_ready
+comes from a flop with one entry of margin. It is high in cycle ``t + 1`` when
+the entries counted in cycle ``t``, plus one for a beat accepted in cycle ``t``,
+come to at most 31, so it can be low while one entry is still free.
 
 Store bytes
 -----------
@@ -215,8 +216,10 @@ open at the fence have been closed.
 cmt_empty is high when nothing is held in the block: no beat in the queue, CI
 register, sequencer or pipeline, no open or closed line in the window or slots,
 no line in the drain FIFO, output register or skid, and no release still to be
-sent. It falls in the cycle after any beat is accepted and rises after the last
-line has left the drain port and the last release has been sent. The core
+sent. It falls in the cycle after any beat is accepted. It rises in the second
+cycle after the later of the last line's drain handshake and the last release.
+A fence committed alone on an idle block in cycle 0 gives cmt_empty high from
+cycle 10, and a lone next-page beat, which is dropped, from cycle 3. The core
 completes a fence by waiting for cmt_empty.
 
 
@@ -363,8 +366,8 @@ not its bytes are enabled. ECC_CORR and ECC_UNCORR count one a lane a read and
 stop at 0xFFFF. ECC_FIRST captures the register id of the first read with an
 uncorrectable error since it was last cleared, and the lowest lane of that read
 with an uncorrectable error. IRQ_STATUS[0] is set by every uncorrectable error.
-The counters, ECC_FIRST and IRQ_STATUS are updated in the cycle after the read's
-EC cycle.
+An error in a read requested in cycle ``t`` is in the counters, ECC_FIRST and
+IRQ_STATUS from cycle ``t + 5``.
 
 Poisoning
 ---------
@@ -700,8 +703,9 @@ register, including every address with bits [1:0] not zero, return 0, and
 writes to them are ignored. A byte lane whose strobe is 0 is not written.
 axi_rdata is 0 after an AXI reset and holds its value between reads.
 
-Every ready output comes from a flop. The ready and valid outputs are low while
-axi_rst_n is low and in the first AXI cycle after it rises.
+Every ready output comes from a flop. The ready and valid outputs are low from
+the first axi_clk edge that samples axi_rst_n low through the first AXI cycle
+after it rises.
 
 axi_aclken phase
 ----------------
@@ -796,7 +800,9 @@ writes.
 
 CTRL and IRQ_ENABLE are AXI-domain flops, reset by axi_rst_n. ECC_CORR,
 ECC_UNCORR, ECC_FIRST and IRQ_STATUS are core-domain state, reset by core_rst_n
-and kept through an AXI reset. A clear is an axi_clk flop that is high for the
+and kept through an AXI reset. A read of STATUS or of a core-domain register
+returns its value in the core cycle that ends at the edge of the read address
+handshake. A clear is an axi_clk flop that is high for the
 one AXI cycle after the write takes effect, so it acts in both core cycles of
 that AXI cycle. A clear of a counter or of ECC_FIRST wins over a count or a
 capture in those cycles, and a new error wins over a clear of IRQ_STATUS.
@@ -866,8 +872,8 @@ MBIST_CTRL and the unused codes capture 0 at Capture-DR.
 ============  ======  =====  =================================================
 instruction   code    DR     use
 ============  ======  =====  =================================================
-IDCODE        0b0001  32     reads 0x05DB0001 (version 0, part 0x05DB,
-                             manufacturer 0, bit 0 set)
+IDCODE        0b0001  32     reads 0x05DB0001 (version 0, part number
+                             0x5DB0, manufacturer 0, bit 0 set)
 MBIST_CTRL    0b1000  1      Update-DR with the bit at 1 requests a BIST start
 MBIST_STATUS  0b1001  16     BIST status, captured at Capture-DR
 BYPASS        0b1111  1      bypass, also selected by every code not listed

@@ -95,7 +95,11 @@ sequencer before the request.
 Beats
 -----
 
-From VQ on, the sequencer issues one beat a cycle. A store with element size
+From VQ on, the sequencer issues one beat a cycle, and a store's own beats
+follow each other with no gap. An item that waits in the queue memory reaches
+VQ four cycles after its commit at the earliest, so an item accepted while the
+sequencer is busy can leave one idle cycle behind the item before it. Each
+dropped next-page beat takes one cycle of its own. A store with element size
 ``esize`` (1, 2, 4 or 8 bytes) and vl elements covers ``S = vl * esize`` bytes
 and has ``n = ceil(S / 64)`` active registers. Registers past ``n`` are not
 read. With ``o = cmt_addr[5:0]``, the beats of a store come in this order:
@@ -115,9 +119,11 @@ Two more kinds of beat carry no store:
 * bubble.
 
 A FLUSH rides on the next store's MASK beat when that store is masked and is
-already in the queue or the CI register in the cycle in which the flush would
-issue. Otherwise the flush takes a beat of its own, so a fence between two
-stores keeps the first store's flush ahead of the fence.
+the head of the commit queue in the cycle in which the flush would issue. The
+head is the queue's output register, or the CI register when no older beat
+waits in the queue. A masked store still in the queue memory in that cycle gets
+no ride, and the flush then takes a beat of its own, as it does behind a fence,
+so a fence between two stores keeps the first store's flush ahead of the fence.
 
 A store with vl = 0, masked or not, is a single beat that reads no register, not
 even its mask, and writes no line. It only releases its registers, and no flush
@@ -152,8 +158,10 @@ The sequencer follows these rules:
   entry is fence-pending (fence_busy). The stall holds every beat, fences
   included.
 * A beat of a crossing store past the 4 KiB boundary issues only after the
-  store's next-page beat was taken from the queue in an earlier cycle. A
-  next-page beat that arrives with no crossing store in progress is dropped.
+  store's next-page beat was taken from the queue in an earlier cycle. Only
+  the first next-page beat behind a store sets its page. A next-page beat that
+  follows no crossing store is dropped, and a second next-page beat follows a
+  next-page beat, so it is dropped too.
 
 The stages from VQ to CB hold at most six beats, so the slot credit never holds
 the sequencer while seven or more slots are free. Every beat that reaches CB
@@ -287,7 +295,9 @@ Closing with the write
 
 A line closes with its own write, in CB and through FIFO port B, when it is
 full after the write or when no store younger than the beat's store is in the
-queue, the CI register or the stages VQ to AL. Only stores count, not fences or
+queue, the CI register or the stages VQ to AL. The store of a FLUSH that rides
+on a MASK beat is the flush's own store, so the riding store keeps the flush
+line open. Only stores count, not fences or
 next-page beats, and a store committed in cycle ``t`` counts from cycle
 ``t + 1``, when it is in the CI register. A miss that closes with its own write
 takes a slot but no window entry, so it evicts nothing. A hit that closes frees
