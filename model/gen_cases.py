@@ -198,9 +198,10 @@ class Case:
 
     def next_page(self, page, gap=0):
         lines = self.model.next_page(page)
-        index, lone = self.pending
-        self.pending = None
-        self._count(index, lines, lone)
+        if self.pending is not None:
+            index, lone = self.pending
+            self.pending = None
+            self._count(index, lines, lone)
         fields = self._junk_fields() & ~((1 << 56) - 1)
         fields |= page << 12 | self.rng.getrandbits(12)
         self._op(OP_COMMIT, fields | 1 << 135, gap)
@@ -548,6 +549,37 @@ def run_pagecross(data):
         random_store(case, base, 8, crossing=0.6, page_gap=rng.choice([0, 0, 2, 7]))
         if i % 10 == 9:
             case.fence()
+
+    # a second next-page beat follows no crossing store and is dropped, so the three lines past
+    # the boundary stay on the first beat's page
+    page = base + rng.randrange(8) * PAGE_BYTES
+    pages = [rng.getrandbits(44) for _ in range(2)]
+    for gap in (0, 1):
+        case.wait_empty()
+        case.store(page + PAGE_BYTES - LINE_BYTES, 0, 256, 2, lone=True)
+        case.next_page(pages[0])
+        case.next_page(pages[1], gap)
+        case.wait_empty()
+
+    # both beats wait in the queue behind earlier stores and are taken one right after the other.
+    # With the drain stalled, the eight LMUL-8 stores ahead fill the slots.
+    for ready, release, count in (((ALWAYS, 0, 0), 0, 2), ((NEVER, 0, 0), 60, 8)):
+        case.ready(*ready)
+        case.begin_segment()
+        ahead = [case.store(base + i * PAGE_BYTES + 512, 0, 512, 3) for i in range(count)]
+        crossing = case.store(page + PAGE_BYTES - LINE_BYTES, 0, 256, 2)
+        case.next_page(pages[0])
+        case.next_page(pages[1])
+        if release:
+            case.wait(release)
+            case.ready(ALWAYS)
+        case.end_segment([(0, [line]) for store in ahead + [crossing] for line in case.writes[store.index]])
+
+    # a next-page beat right behind a store that ends on the boundary, then a crossing store
+    case.wait_empty()
+    case.store(page + PAGE_BYTES - 256, 3, 32, 2, lone=True)
+    case.next_page(pages[1])
+    case.lone(page + PAGE_BYTES - LINE_BYTES, 0, 256, 2, page=pages[0])
     case.end()
     return case
 

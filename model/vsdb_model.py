@@ -229,8 +229,9 @@ class Model:
         return self._execute(store, None)
 
     def next_page(self, page):
+        # a beat that follows no crossing store is dropped
         if self.pending is None:
-            raise ValueError("next-page beat without a crossing store")
+            return None
         store = self.pending
         self.pending = None
         return self._execute(store, page)
