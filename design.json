@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=idle",
+      "+test=idle +verilator+rand+reset+2 +verilator+seed+4925",
       "+test=throughput",
       "+test=latency",
       "+test=pagecross",

@@ -134,8 +134,8 @@ args = parser.parse_args()
 begin = time.monotonic()
 work = pathlib.Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
-runs = [item.split("=", 1)[1] for item in json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
-        if item.startswith("+test=")]
+plusargs = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+runs = [item.split()[0].split("=", 1)[1] for item in plusargs if item.startswith("+test=")]
 if args.runs:
     runs = args.runs.split(",")
 if "idle" not in runs:

@@ -662,7 +662,9 @@ module vsdb_tb;
         segment_active = 0;
         hold_valid = 0;
         beat_taken = 0;
-      end else if (checks_on) begin
+      end else if (cycle != 0) begin
+        // also in the first cycle after power-up, whatever the flops started at, but not at a
+        // falling core_clk at time 0, which a random start can give before any edge
         if (cmt_ready !== 0 || cmt_empty !== 0 || drn_valid !== 0 || fl_valid !== 0 || vrf_req_valid !== 0
             || lrb_out_valid !== 0) begin
           report($sformatf("in core reset: cmt_ready %b cmt_empty %b drn_valid %b fl_valid %b vrf_req_valid %b lrb_out_valid %b",
