@@ -16,7 +16,7 @@ all: place
 ci:
 	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants
 	$(MAKE) place
-	$(MAKE) check_placed check-four-state check-scan-shift check-counts check-capture
+	$(MAKE) check_placed check-four-state check-power-up check-scan-shift check-counts check-capture
 	$(SIGNOFF) --early $(VSDB_RESULTS)/3_place.odb
 
 bench:
@@ -49,7 +49,7 @@ signoff: eco
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-final-checks: check-four-state final-scan-shift final-counts final-clock-skew final-power \
+final-checks: check-four-state check-power-up final-scan-shift final-counts final-clock-skew final-power \
   final-sram-enables final-capture final-bist final-observe-loads
 
 final-scan-shift: $(VSDB_FINAL_STAGE)

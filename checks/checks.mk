@@ -1,8 +1,11 @@
-.PHONY: check-four-state check-scan-shift check-counts check-clock-skew check-power check-sram-enables \
+.PHONY: check-four-state check-power-up check-scan-shift check-counts check-clock-skew check-power check-sram-enables \
   check-capture final-capture
 
 check-four-state:
 	cd $(VSDB_ROOT) && python3 checks/four_state.py
+
+check-power-up:
+	cd $(VSDB_ROOT) && python3 checks/power_up.py
 
 check-scan-shift: place
 	cd $(VSDB_ROOT) && python3 checks/scan_shift.py --odb $(VSDB_RESULTS)/3_place.odb \

@@ -110,7 +110,7 @@ with SIGNOFF PASS (runs/release-1.0.rst). Detailed routing took 2 h 25 min on 14
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | signoff's lock, design, bench, coverage and mutants, the flow through placement, flow/check_placed.py, the project's own checks in checks/ (four-state, scan shift, counts, capture) and signoff's early run on the placed database |
+| `make ci` | signoff's lock, design, bench, coverage and mutants, the flow through placement, flow/check_placed.py, the project's own checks in checks/ (four-state, power-up, scan shift, counts, capture) and signoff's early run on the placed database |
 | `make bench` | signoff's lock, design and bench |
 | `make place`, `make timing`, `make ir` | the flow through placement, placed timing at SS, the IR estimate |
 | `make cts`, `make grt`, `make route_a`, `make route`, `make finish` | the clock tree, global route with the ECO's repair rounds, detailed routing (the router's whole schedule, then fill; a route_a that ends with markers is repaired net by net in a session of its own), and the final report, extraction and GDS |
@@ -119,7 +119,7 @@ with SIGNOFF PASS (runs/release-1.0.rst). Detailed routing took 2 h 25 min on 14
 | `make signoff` | the flow to GDS and the ECO, the whole signoff run, every own check and the hand-off views on the final database (4 h 27 min in release 1.0 alone on the earlier machine; 3 h 30 min to the ECO's database in release 1.1 on a machine half as fast; detailed routing holds up to 22 GB) |
 | `signoff run signoff/vsdb.toml -D final=base` | the whole signoff run on the routed database before the ECO |
 | `make -k final-checks VSDB_FINAL=$PWD/build/flow/results/asap7/vsdb/base VSDB_FINAL_STAGE=` | the own checks on that database, without running the ECO |
-| `make final-checks` | the own checks on the final database: four-state, scan shift, gating and SLVT shares, clock skew, power with its split, SRAM enables, capture, BIST through the TAP |
+| `make final-checks` | the own checks on the final database: four-state, power-up, scan shift, gating and SLVT shares, clock skew, power with its split, SRAM enables, capture, BIST through the TAP |
 | `make check-capture`, `make check-bist` | the capture simulation on the placed database and BIST through the TAP on the synthesized netlist |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints by mode and corner, the chain description and the BIST access sequence in build/handoff, each read back by checks/handoff.py |
 | `make picture` | runs/placed.png from the placed database; flow/gds_picture.py draws runs/routed.png from the GDS |
