@@ -38,7 +38,7 @@ the last column as signoff is that whole signoff run; final-NAME is the own chec
 | outline | 1.2:1 at 53% | die 158.112 x 132.300 um, fixed; 54.5% at floorplan, 60.3% routed | release-1.1 |
 | scan chains | at most 16, within 10% | 16 chains of 826 to 827 flops, shifted through the final netlist | release-1.1, final-scan-shift |
 | capture observation of the macro inputs | every input observed | 1,594 of 1,594 pins that are not tied, capture simulation passes on the final netlist | release-1.1, final-capture |
-| control outputs after reset, BIST through the TAP | never unknown | none unknown, BIST done without fail (Icarus) | release-1.1, check-four-state |
+| control outputs after reset, BIST through the TAP | never unknown | none unknown, BIST done without fail (Icarus, on the RTL) | release-1.1, check-four-state |
 | flops behind a clock gate | at least 92% | 98.90% (13,080 of 13,225) | release-1.1, final-counts |
 | SLVT cells | at most 35% | 0.77% (469 of 61,067) | release-1.1, final-counts |
 | clock skew and insertion, core_clk | 100 ps, macros by the register mean | 95.1 ps at SS; latest macro clock pin 4.4 ps before the register mean (u_data0 write clock); AXI registers 20.6 ps before the mean | release-1.1, final-clock-skew |
@@ -119,7 +119,7 @@ with SIGNOFF PASS (runs/release-1.0.rst). Detailed routing took 2 h 25 min on 14
 | `make signoff` | the flow to GDS and the ECO, the whole signoff run, every own check and the hand-off views on the final database (4 h 27 min in release 1.0 alone on the earlier machine; 3 h 30 min to the ECO's database in release 1.1 on a machine half as fast; detailed routing holds up to 22 GB) |
 | `signoff run signoff/vsdb.toml -D final=base` | the whole signoff run on the routed database before the ECO |
 | `make -k final-checks VSDB_FINAL=$PWD/build/flow/results/asap7/vsdb/base VSDB_FINAL_STAGE=` | the own checks on that database, without running the ECO |
-| `make final-checks` | the own checks on the final database: four-state, power-up, scan shift, gating and SLVT shares, clock skew, power with its split, SRAM enables, capture, BIST through the TAP |
+| `make final-checks` | the four-state and power-up simulations, which run on the RTL, and the own checks on the final database: scan shift, gating and SLVT shares, clock skew, power with its split, SRAM enables, capture, BIST through the TAP |
 | `make check-capture`, `make check-bist` | the capture simulation on the placed database and BIST through the TAP on the synthesized netlist |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone constraints by mode and corner, the chain description and the BIST access sequence in build/handoff, each read back by checks/handoff.py |
 | `make picture` | runs/placed.png from the placed database; flow/gds_picture.py draws runs/routed.png from the GDS |
