@@ -435,12 +435,14 @@ def patch(routed_def, names_file, markers_file, tech_lef, wires_tcl, out_tcl):
         for name, tokens, raw in entries(text[start.end():end.start()]):
             rules[name] = {m.group(1): int(m.group(2))
                            for m in re.finditer(r'\+ LAYER (\S+) WIDTH (\d+)', raw)}
+    # nets go by their names without escapes here, as the checker's markers give them
     wanted = [line.strip() for line in open(names_file) if line.strip()]
+    plain_wanted = {name.replace('\\', '') for name in wanted}
     start, end = section(text, 'NETS')
     rects = {}
     for name, tokens, raw in entries(text[start.end():end.start()]):
         plain = name.replace('\\', '')
-        if plain not in wanted:
+        if plain not in plain_wanted:
             continue
         head, plus, wiring = split_entry(tokens)
         rule = {}
@@ -451,7 +453,7 @@ def patch(routed_def, names_file, markers_file, tech_lef, wires_tcl, out_tcl):
             rects[plain] = net_rects(wiring, widths, rule, via_rects)
         except ValueError as error:
             raise SystemExit(f'eco_held: net {plain}: {error}')
-    missing = [name for name in wanted if name not in rects]
+    missing = [name for name in wanted if name.replace('\\', '') not in rects]
     if missing:
         raise SystemExit(f'eco_held: {len(missing)} nets without wiring in {routed_def}: {missing[:5]}')
 
@@ -487,7 +489,7 @@ def patch(routed_def, names_file, markers_file, tech_lef, wires_tcl, out_tcl):
     current = None
     for line in open(wires_tcl).read().splitlines():
         if line.startswith('eco_wire_begin '):
-            current = line.split(None, 1)[1].strip('{}')
+            current = line.split(None, 1)[1].strip('{}').replace('\\', '')
         if line == 'eco_wire_end' and current in patches:
             for layer, (px0, py0, px1, py1) in patches[current]:
                 x, y = (px0 + px1) // 2, (py0 + py1) // 2
