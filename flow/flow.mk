@@ -43,7 +43,7 @@ VSDB_ROUTE_A_IN := $(VSDB_STAMPS)/grt $(VSDB_ROOT)/flow/config_route.mk \
 VSDB_ROUTE_IN := $(VSDB_STAMPS)/route_a $(addprefix $(VSDB_ROOT)/flow/, route_resume.tcl upper_grid.tcl)
 VSDB_FINISH_IN := $(VSDB_STAMPS)/route $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/final_pre.tcl
 VSDB_ECO_IN := $(VSDB_STAMPS)/finish $(VSDB_ROOT)/flow/config_route.mk $(VSDB_ROOT)/flow/eco.tcl $(VSDB_ROOT)/flow/extract.tcl $(VSDB_ROOT)/flow/eco_clock.tcl $(VSDB_ROOT)/flow/observe.tcl $(VSDB_ROOT)/flow/flow.mk \
-  $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, eco_skew.tcl eco_route.tcl eco_held.py eco_route_held.tcl eco_patch.tcl eco_check.tcl)
+  $(VSDB_ROOT)/constraints/func.sdc $(addprefix $(VSDB_ROOT)/flow/, eco_skew.tcl eco_slew.tcl eco_route.tcl eco_held.py eco_route_held.tcl eco_patch.tcl eco_check.tcl)
 VSDB_IR_IN := $(VSDB_STAMPS)/place $(addprefix $(VSDB_ROOT)/flow/, ir_estimate.tcl bumps.tcl)
 
 # A stage runs again when the sha256 of its inputs' content, the settings and the stamps of
@@ -121,8 +121,8 @@ finish: route
 	$(call vsdb_stage,finish,$(VSDB_FINISH_IN),$(VSDB_RESULTS)/6_final.gds, \
 	  $(VSDB_ORFS) do-finish do-gds)
 
-# hold ECO on the routed database, as the flow variant eco: the register skew round with its own
-# routing round, the FF and SS repair rounds, each in a session of its own, the routing round,
+# hold ECO on the routed database, as the flow variant eco: the register skew and clock-pin slew
+# rounds with their own routing round, the FF and SS repair rounds, each in a session of its own, the routing round,
 # then fill, the final report and the GDS
 VSDB_ECO_RESULTS := $(VSDB_FINAL)
 VSDB_ECO_RUN = cd $(VSDB_ROOT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -136,6 +136,8 @@ VSDB_ECO_CLOCK_TRIGGER := 0
 VSDB_ECO_CLOCK_TARGET := 5
 # 5 ps under the skew limit of doc/spec.rst, Clock tree, for the routing rounds that follow
 VSDB_ECO_SKEW_TARGET := 95
+# 5 ps under the clock-pin slew limit at TT, for the same reason
+VSDB_ECO_SLEW_TARGET := 55
 VSDB_ECO_ROUTE_IN := $(VSDB_STAMPS)/eco_repair $(VSDB_ROOT)/flow/eco_route.tcl $(VSDB_ROOT)/flow/config_route.mk \
   $(VSDB_ROOT)/flow/eco_held.py $(VSDB_ROOT)/flow/eco_route_held.tcl $(VSDB_ROOT)/flow/eco_patch.tcl $(VSDB_ROOT)/flow/eco_check.tcl
 VSDB_ECO_FINISH_IN := $(VSDB_STAMPS)/eco_route $(VSDB_ROOT)/flow/eco_fill.tcl
@@ -146,8 +148,11 @@ eco_repair: finish
 	  $(VSDB_ECO_RUN) VSDB_ECO_REPORTS=$(VSDB_WORK)/reports/asap7/vsdb/eco/skew VSDB_ECO_SKEW_TARGET=$(VSDB_ECO_SKEW_TARGET) \
 	    VSDB_ECO_IN=$(VSDB_RESULTS)/6_final.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_skew.odb \
 	    openroad -no_init -threads $(NUM_CORES) -exit flow/eco_skew.tcl && \
+	  $(VSDB_ECO_RUN) VSDB_ECO_REPORTS=$(VSDB_WORK)/reports/asap7/vsdb/eco/slew VSDB_ECO_SLEW_TARGET=$(VSDB_ECO_SLEW_TARGET) \
+	    VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_skew.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_slew.odb \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/eco_slew.tcl && \
 	  $(VSDB_ECO_RUN) VSDB_ECO_REPORTS=$(VSDB_WORK)/reports/asap7/vsdb/eco/skew \
-	    VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_skew.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_skew_routed.odb \
+	    VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_slew.odb VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_skew_routed.odb \
 	    openroad -no_init -threads $(VSDB_ROUTE_CORES) -exit flow/eco_route.tcl && \
 	  $(VSDB_ECO_RUN) VSDB_CORNER=FF VSDB_ECO_IN=$(VSDB_ECO_RESULTS)/eco_skew_routed.odb \
 	    VSDB_ECO_OUT=$(VSDB_ECO_RESULTS)/eco_ff.odb openroad -no_init -threads $(NUM_CORES) -exit flow/eco.tcl && \
