@@ -12,10 +12,11 @@ the south edge, and its JTAG and scan ports are on the north edge. The die is
 and it is fixed at the RTL freeze.
 
 Figures below name the run that produced them. Pin spans, latencies, power, IR
-drop, the chains and the model table are from release 1.1 (commit 48dd918),
-whose ``make signoff`` rebuilt the block from an empty build folder, ended with
-SIGNOFF PASS on the final database after the hold ECO, and built and read back
-every view into build/handoff (runs/release-1.1.rst).
+drop, the chains and the model table are from release 1.2 (commit 0a0d05a),
+whose flow rebuilt the block from an empty build folder, whose signoff run
+ended with SIGNOFF PASS on the final database after the hold ECO, and whose
+``make handoff`` built and read back every view into build/handoff
+(runs/release-1.2.rst).
 
 
 Outline and pins
@@ -23,21 +24,21 @@ Outline and pins
 
 Every signal pin lies on the die edge, with x measured from the west die edge
 and y from the south die edge. The abstract LEF gives the exact position of each
-pin. The spans below are those of release 1.1:
+pin. The spans below are those of release 1.2:
 
 =====  ========  =====  ======  ==============================================
 edge   length    pins   layers  interfaces and span
 =====  ========  =====  ======  ==============================================
-west   132.3 um  798    M4, M6  VRF read (y = 28.9 to 92.6 um), core_clk and
-                                core_rst_n (y = 89.1 to 89.2 um), commit
-                                (y = 77.5 to 115.2 um), freelist (y = 89.0 to
-                                111.6 um)
-east   132.3 um  692    M4, M6  drain (y = 0.8 to 119.4 um)
-south  158.1 um  710    M5, M7  AXI4-Lite and axi_aclken (x = 0.8 to 61.5 um),
+west   132.3 um  798    M4, M6  VRF read (y = 28.9 to 93.8 um), core_clk and
+                                core_rst_n (y = 92.1 to 92.9 um), commit
+                                (y = 78.9 to 114.2 um), freelist (y = 91.8 to
+                                113.2 um)
+east   132.3 um  692    M4, M6  drain (y = 1.0 to 106.7 um)
+south  158.1 um  710    M5, M7  AXI4-Lite and axi_aclken (x = 0.8 to 59.2 um),
                                 return bus in (x = 61.6 to 99.9 um)
 north  158.1 um  640    M5, M7  return bus out (x = 61.7 to 99.6 um), JTAG,
                                 scan_in, scan_out, scan_en and test_mode
-                                (x = 139.3 to 156.7 um)
+                                (x = 139.3 to 156.4 um)
 =====  ========  =====  ======  ==============================================
 
 The return-bus pins are held within the x span of the macro rows, 61.6 to
@@ -75,20 +76,20 @@ Power
 
 Power is computed at TT from the testbench's activity on the final netlist with
 the extracted parasitics. The loads are defined in the vsdb specification,
-section Power. Standard-cell power of release 1.1's final database
+section Power. Standard-cell power of release 1.2's final database
 (checks/power.py --split, runs/power.rst; estimates, since the macro views
 are typical only):
 
 =======  ===========  ================  ========
 load     cells        share of full     limit
 =======  ===========  ================  ========
-full     39.615 mW    100%              reference
-partial  11.616 mW    29.3%             40%
-idle     2.589 mW     6.5%              15%
+full     39.307 mW    100%              reference
+partial  11.581 mW    29.5%             40%
+idle     2.556 mW     6.5%              15%
 =======  ===========  ================  ========
 
 The macros add 51.9 mW at full load at their Liberty power (estimate,
-release 1.1), from the kit's typical-only views; at the stated SRAM power they
+release 1.2), from the kit's typical-only views; at the stated SRAM power they
 add 29.5 mW at every load. jtag_tck is stopped in the idle load.
 
 
@@ -101,8 +102,8 @@ hierarchy the drops of the levels add, so the chip's IR limit is shared between
 the levels, and the package and chip grid up to the bumps must fit in what the
 chip allows beyond the block's share.
 
-Sign-off of release 1.1's final database computed the drop at 118.7 mW, its
-power figure at TT from the bench's activity. Of that, 80.2 mW is in the
+Sign-off of release 1.2's final database computed the drop at 118.3 mW, its
+power figure at TT from the bench's activity. Of that, 80.1 mW is in the
 macros, which is their Liberty power with the 2.5 mW per 64x64 and 1.5 mW per
 32x46 of the IR budget added to each:
 
@@ -110,10 +111,10 @@ macros, which is their Liberty power with the 2.5 mW per 64x64 and 1.5 mW per
 rail  worst drop  share of 0.70 V   limit
 ====  ==========  ================  =====
 VSS   15.9 mV     2.27% (estimate)  2.4%
-VDD   11.8 mV     1.69% (estimate)  2.4%
+VDD   11.8 mV     1.68% (estimate)  2.4%
 ====  ==========  ================  =====
 
-Both rails meet the limit in release 1.1 (route-01, with the earlier grid:
+Both rails meet the limit in release 1.2 (route-01, with the earlier grid:
 VSS 2.90%, VDD 2.57%). The figures are estimates, because the macro views are
 typical only.
 
@@ -158,14 +159,14 @@ jtag_tck may be stopped in functional operation.
 The port budgets count from the mean arrival of the clock at the block's
 registers, and the chip's clock tree must be balanced to it. The hand-off
 constraints carry that arrival as the latency from the clock port to the
-register nearest the mean, early and late, measured on release 1.1 in func:
+register nearest the mean, early and late, measured on release 1.2 in func:
 
 ==========  ==================  ==================  ==================
 clock       SS                  TT                  FF
 ==========  ==================  ==================  ==================
-core_clk    381.2 to 436.9 ps   282.7 to 326.8 ps   228.4 to 262.8 ps
-axi_clk     367.2 to 419.6 ps   274.8 to 313.2 ps   222.5 to 252.9 ps
-jtag_tck    115.7 to 132.4 ps   87.9 to 100.4 ps    71.6 to 81.6 ps
+core_clk    367.6 to 426.9 ps   273.9 to 316.7 ps   220.7 to 254.1 ps
+axi_clk     356.8 to 407.2 ps   267.2 to 304.1 ps   216.8 to 246.1 ps
+jtag_tck    133.4 to 151.7 ps   101.9 to 116.0 ps   82.4 to 94.0 ps
 ==========  ==================  ==================  ==================
 
 axi_clk is counted from port core_clk through the AXI gate.
@@ -321,7 +322,7 @@ Scan
 ----
 
 Every flop is on one of 16 scan chains, chain ``k`` from scan_in[k] to
-scan_out[k]. In release 1.1 the chains hold 826 to 827 flops, 13,225 in all,
+scan_out[k]. In release 1.2 the chains hold 826 to 827 flops, 13,225 in all,
 and take about 8.3 us to load at 100 MHz. The tester must drive core_clk and
 jtag_tck in phase in shift, because the chains cross between the clocks
 synchronously. The chains take the axi_clk flops first, then the jtag_tck flops
@@ -489,39 +490,39 @@ The check times each model against the flat netlist with its SPEF and the same
 constraints, port by port, with 10 fF on the outputs, and again with 25 fF,
 which tests the tables between the loads they were fitted at. The worst slack
 of each interface and the largest difference at any of its ports, in release
-1.1:
+1.2:
 
 ================  =====  =========  =========  =======  =======
 interface         ports  setup, SS  hold, FF   10 fF    25 fF
 ================  =====  =========  =========  =======  =======
-commit in           137       71.5       14.0     0.00
-commit out            2      214.7       96.9     0.00     0.24
-VRF request out       8      375.2       67.2     0.00     0.25
-VRF data in         576      249.5       14.3     0.00
-freelist out         73      176.1       61.5     0.00     1.03
-drain out           691      337.8       49.6     0.00     1.12
-drn_ready in          1       79.7       12.0     0.00
-AXI in               38      742.5       -3.8     0.00
-AXI out              31      984.4       50.5     0.00     0.99
-axi_aclken in         1      284.1       86.2     0.00
-return bus in       601       77.2       12.5     0.00
-return bus out      601      231.2       57.7     0.00     0.82
-core_rst_n in         1      130.5        5.2     0.00
-JTAG in               3    11786.2        9.0     0.00
-JTAG out              1     1733.1    10087.3     0.00     0.03
-scan in              16      258.6        5.2     0.00
-scan out             16      290.5       63.8     0.00     1.06
+commit in           137      110.4       22.6     0.00
+commit out            2      239.4       76.7     0.00     0.18
+VRF request out       8      353.2       52.2     0.00     0.25
+VRF data in         576      227.0       11.0     0.00
+freelist out         73      225.5       31.9     0.00     0.94
+drain out           691      238.2       48.5     0.00     1.16
+drn_ready in          1       63.1       17.9     0.00
+AXI in               38      743.3       -2.8     0.00
+AXI out              31     1001.6       48.4     0.00     0.98
+axi_aclken in         1      286.4       83.5     0.00
+return bus in       601      172.4        7.6     0.00
+return bus out      601      219.5       63.0     0.00     0.98
+core_rst_n in         1       41.1       20.9     0.00
+JTAG in               3    11753.6       23.3     0.00
+JTAG out              1     1755.1    10088.8     0.00     0.01
+scan in              16      230.8       13.0     0.00
+scan out             16      308.9       62.6     0.00     0.77
 ================  =====  =========  =========  =======  =======
 
 The slacks are in ps and the same in both views at 10 fF. The last two columns
 give the largest difference in ps at any port of the interface at SS, TT and
 FF. The check's tolerance is 0.5 ps at 10 fF and 5 ps at 25 fF. The negative
-hold slack into the AXI registers (-3.8 ps at FF) comes from the hand-off
+hold slack into the AXI registers (-2.8 ps at FF) comes from the hand-off
 constraints, which leave out the input driver's delay. The chip's driver and
-wire into each AXI input must therefore add at least 3.8 ps at FF to the
+wire into each AXI input must therefore add at least 2.8 ps at FF to the
 minimum budget. The BUFx4_ASAP7_75t_L driver that the block's own constraints
 assume does, and with it the block meets hold at every input (sign-off of
-release 1.1, +4.8 ps worst at FF in func).
+release 1.2, +5.9 ps worst at FF in func).
 
 Limits
 ------
@@ -549,8 +550,8 @@ Known weaknesses
   register and the reset term of the drain clock gate's enable. No port shows
   them.
 * The hold ECO's routing round counts no corner spacing against the wires it
-  holds, so the new line ends are patched in the block afterwards (23 line
-  ends of 12 nets in release 1.1). A marker of another kind between new and
+  holds, so the new line ends are patched in the block afterwards (4 line
+  ends of 4 nets in release 1.2). A marker of another kind between new and
   held wires would be seen only by sign-off's routing and DRC checks.
 * The capture observation flops load in bist as well, where nothing reads
   them, so bist.sdc times setup into them over ten core periods; a chip that

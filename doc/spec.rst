@@ -896,6 +896,12 @@ moves to a second buffer beside the first, on the same gate, and the new nets
 are routed before the hold rounds. Roots with less wire delay are left alone,
 because the second buffer loads the gate (ICGx1) and makes such a tree later.
 
+A slew round follows at TT (flow/eco_slew.tcl). Every register or macro clock
+pin above 55 ps, 5 ps under the limit, moves with the other pins of its net
+above 55 ps to a second buffer of the driver's cell beside the driver, fed by
+the same net. The tree builder can leave a lone flop far from the rest of its
+leaf, as u_trst_sync.first_stage, which sits by the jtag_trst_n pin.
+
 Skew and insertion delay
 ------------------------
 

@@ -299,6 +299,20 @@ core area. Runs that decided something have a record beside this file.
      - 0 (signoff routing and drc)
      - 20,296
      - 52,577 synthesized, 61,067 standard cells
+   * - release-1.2
+     - commit 834a8ae (port flops in their gates' enables, first next-page beat only) to the routed
+       database, ECO of commit 0a0d05a (escaped names in the line-end patch, clock-pin slew
+       round), empty build folder
+     - signoff run (SIGNOFF PASS, after a first ECO that stopped and a signoff run that failed
+       the clock-pin slew at TT), the own checks and the hand-off views on the final database;
+       detailed routing 47 min on 15 threads
+     - +25.5 func and bist at SS (signoff)
+     - 0
+     - +5.6 at FF, met in every mode and corner; own clock-skew check 82.9 ps
+     - 0
+     - 0 (signoff routing and drc)
+     - 20,296
+     - 52,582 synthesized, 60,488 standard cells
 
 Records:
 
@@ -329,3 +343,5 @@ Records:
   the clock skew that it cost, and the ECO's skew round
 - ``release-1.1.rst``: the release run of commit 48dd918, SIGNOFF PASS with the skew round in the
   ECO, and stage times on a slower machine
+- ``release-1.2.rst``: the release run after the RTL repairs, the ECO's line-end patch on an
+  escaped net name, the clock-pin slew round, and SIGNOFF PASS
