@@ -282,6 +282,24 @@ The hand-off views
 The integration notes take their pin spans, latencies and model table from this output
 (``flow/integration_tables.py``).
 
+The release bars
+================
+
+``signoff run signoff/vsdb.toml --release -j 8 --out build/signoff-release`` on the same final
+database, with the new runs/signoff.csv, ran from 09:38 to 10:13::
+
+    PASS  routing      6 of 6 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 764 s
+    PASS  clocks       33 of 33 items passed, 2052 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vsdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report.json gives the verdict PASS under the release bars, with no check left unrun and no
+open item, since signoff/pending is empty.
+
+CI (``.ci/run`` on a clean clone of the commit that adds this record's first version, with an
+empty HOME) ended with status 0 in 17 min.
+
 Not run
 =======
 

@@ -59,7 +59,9 @@ every path through a macro, the macro power and the IR figures are estimates.
 
 The design is signed off. In release 1.2 the whole signoff run on the final database ended with
 SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable, the last because the run wrote runs/signoff.csv). Every own check passed: the four-state and power-up simulations,
+applicable, the last because the run wrote runs/signoff.csv), and `signoff run --release` on
+the same database also gave SIGNOFF PASS (29 checks passed, the record check among them, with no
+open item). Every own check passed: the four-state and power-up simulations,
 which run on the RTL, and scan shift, counts, clock skew, power, SRAM enables, capture, BIST
 through the TAP and the observation loads on the final database. The hand-off views were built
 and read back (HANDOFF PASS). signoff/pending lists no open item.
@@ -115,7 +117,8 @@ first try stopped in the line-end patch on an escaped net name (fixed in e12a2c5
 signoff run on the second missed the clock-pin slew limit at TT on one pin, which the slew round
 of 0a0d05a repairs. The ECO takes 12 min. On the third ECO's database `signoff run
 signoff/vsdb.toml -j 8 --record`, `make -k final-checks` and `make handoff` ran side by side
-for 32 min, and `signoff run --release` followed (runs/release-1.2.rst). The release was run on
+for 32 min, and `signoff run --release` followed in 35 min with SIGNOFF PASS
+(runs/release-1.2.rst). The release was run on
 a clone of the repository with HOME set, not from a fresh clone with an empty HOME.
 
 Release 1.1 is commit 48dd918. `make signoff` on a checkout of it with no local change and an
